@@ -1,0 +1,246 @@
+..
+   ==========================================================================
+   specification.rst : dill_det detector specification
+   ==========================================================================
+
+##############################
+dill_det detector specification
+##############################
+
+1. Design
+=========
+
+``dill_det`` is an iterative soft-output detector for SOQPSK-TG telemetry.
+It sits between the receiver front end and the LDPC decoder of one receiver
+channel. It correlates the incoming samples against the four branch
+waveforms of a 4-state cross-correlated trellis, and runs a windowed
+max-log forward-backward recursion whose extrinsic LLRs it exchanges with
+the decoder, pass after pass. Codewords are 2,048 coded bits of the
+rate-1/2 code. Two codewords are in flight, one in the detector and one in
+the decoder, while a third arrives.
+
+The block is hardened flat in IHP SG13G2 as one level, ``dill_det``, with
+about 32,000 standard cells and 16 SRAM macros. Its ports, registers and
+protocols are given in the interface document, its integration in the
+integration notes.
+
+.. table:: Main figures
+
+   ==============================  ==============================================
+   Figure                          Value
+   ==============================  ==============================================
+   core clock ``clk``              115 MHz (8.695 ns)
+   sample clock ``sample_clk``     80 MHz (12.5 ns), asynchronous
+   scan shift                      25 MHz on both clock pins
+   input rate                      40 Mb/s of coded bits, two samples a bit
+   passes per codeword P           1 to 15, 8 at the rated throughput
+   window length W                 16 to 96, nominal 64
+   longest pass                    512 + 96 + 16 = 624 cycles (limit 640)
+   throughput at P = 8             40 Mb/s at one pass start per 736 cycles
+   ==============================  ==============================================
+
+2. Detection algorithm
+======================
+
+This section is bit-exact. The reference model follows it line by line.
+
+2.1 Channel metrics
+-------------------
+
+The eight coefficients ``c(0)`` to ``c(7)`` are signed 8-bit. For coded
+bit ``k`` with samples ``(i0, q0)`` (sample ``2k``) and ``(i1, q1)``
+(sample ``2k+1``), waveform ``w`` (0 to 3) correlates as
+
+``z(w) = c(2w) * (i0 - q1) + c(2w+1) * (q0 + i1)``
+
+in full precision (20 bits signed). The second sample is rotated by a
+quarter turn against the first, as in offset QPSK. The branch metric is
+
+``m(w) = sat5(z(w) >>> 12)``
+
+where ``>>>`` is an arithmetic shift (rounding toward minus infinity) and
+``sat5`` clamps to -16 to 15. The four metrics of a bit form a 20-bit step
+word ``{m(3), m(2), m(1), m(0)}``, ``m(w)`` at bits ``5w+4`` to ``5w``.
+
+2.2 Trellis
+-----------
+
+The state before bit ``k`` is ``S = 2*u1 + u2``, where ``u1`` and ``u2``
+are bits ``k-1`` and ``k-2``. Input bit ``u`` leads from ``S = (a, c)`` to
+``S' = 2u + a``, along the branch of waveform ``w(u, a, c) = 2*(u xor a) +
+(a xor c)``. The branch metric of bit ``k`` is
+
+``g(u, a, c) = m(w(u, a, c)) + (u ? L : 0)``
+
+where ``L`` is the bit's 6-bit a-priori LLR (0 in a codeword's first pass).
+
+2.3 Recursions
+--------------
+
+State metrics are signed 8-bit. State 0 is always 0, so only states 1 to 3
+are stored (24 bits, state ``s`` at bits ``8s-1`` to ``8s-8``). Every
+update adds, compares and selects in full precision, then normalizes to
+state 0 and saturates:
+
+``A'(S') = max over c of [ A(2a + c) + g(u, a, c) ]`` for ``S' = 2u + a``
+
+``B(S) = max over u of [ g(u, a, c) + B'(2u + a) ]`` for ``S = 2a + c``
+
+``X_norm(s) = sat8(X(s) - X(0))``, ``sat8`` clamping to -128 to 127.
+
+The forward recursion gives ``A(k+1)`` from ``A(k)`` and bit ``k``; the
+backward recursions give ``B(k)`` from ``B(k+1)`` and bit ``k``.
+
+2.4 Windows and boundaries
+--------------------------
+
+Engine ``e`` works on bits ``512e`` to ``512e + 511`` as local steps 0 to
+511. The window length W splits them into ``N = ceil(512 / W)`` windows;
+window ``j`` holds steps ``jW`` to ``min(jW + W, 512) - 1``.
+
+- The forward recursion runs over steps 0 to 511 from ``A(0) = A_in``.
+- The backward recursion of window ``j`` starts from ``B`` at the window's
+  end: ``B_in`` for the last window, otherwise the result of the training
+  recursion over window ``j+1``.
+- The training recursion over window ``j+1`` starts at that window's end
+  from all-zero metrics, or from ``B_in`` if window ``j+1`` is the last,
+  and runs backward over it with the same branch metrics.
+
+``A_in`` of engine ``e`` is ``A(512)`` of engine ``e-1`` from the same
+codeword's previous pass, and ``B_in`` is ``B(0)`` of engine ``e+1`` from
+that pass. Engine 0's ``A_in`` and engine 3's ``B_in`` are always zero, as
+are all boundaries in a codeword's first pass.
+
+2.5 Extrinsic LLR
+-----------------
+
+For step ``k`` with forward metric ``A(k)`` and backward metric
+``B(k+1)`` (the ``B`` that the backward recursion starts the step from),
+
+``V(u) = max over (a, c) of [ A(2a + c) + m(w(u, a, c)) + B(2u + a) ]``
+
+``E(k) = sat6(V(1) - V(0))``, ``sat6`` clamping to -32 to 31.
+
+This equals the max-log LLR less the a-priori term. It is written as the
+bit's extrinsic LLR.
+
+2.6 Pass and exchange
+---------------------
+
+A pass runs all four engines over one codeword and writes its 2,048
+extrinsic LLRs. The stream of the pass leaves in interleaved order (the
+interface document, section 4.4), and the a-priori stream returns in the
+same order. Pass ``n + 1`` of the codeword uses the returned LLRs as
+``L``. After P passes the codeword is done.
+
+3. Architecture
+===============
+
+3.1 Units
+---------
+
+The block contains the units below. Cell counts are the planning estimate
+and are replaced by the synthesis figures in the run records.
+
+.. table:: Units
+
+   ===================  =========================================================
+   Unit                 Function
+   ===================  =========================================================
+   ``sample_fifo``      8 entries of 22 bits (lost mark, control flag, I, Q),
+                        Gray pointers, sample-side input registers
+   ``control``          control-word decode, range checks, settings, per-slot
+                        snapshots, status flags, receive framing
+   ``metric_unit``      8 correlators, quantizer to 4 x 5 bits, word collector
+                        with lane masks
+   ``engine`` (x4)      forward, backward and training recursions, extrinsic
+                        unit, metric stream buffers, LLR access
+   ``llr_exchange``     block buffers in both directions, ``ext_*`` and ``apr_*``
+                        handshakes, tag checks
+   ``pass_sequencer``   slot states, pass order, boundary metrics per slot
+   wrappers             ``cm_ram``, ``llr_ram``, ``alpha_ram``, ``clock_gate``,
+                        ``sync_cell``, ``reset_sync``
+   ===================  =========================================================
+
+3.2 Memories
+------------
+
+Every SRAM sits behind a wrapper that ties ``A_DLY`` and ``B_DLY`` to 1
+and the BIST inputs to 0. Its read data is captured in a register with no
+logic in front of it. All macros read one cycle after the address edge.
+
+.. table:: Memories
+
+   ===============  ================================  =====  ===============================
+   Instance         Macro                             Count  Contents
+   ===============  ================================  =====  ===============================
+   ``cm_ram``       RM_IHPSG13_1P_256x64_c2_bm_bist   8      channel metrics, 3 steps a word
+   ``llr_ram``      RM_IHPSG13_2P_512x32_c2_bm_bist   4      a-priori and extrinsic LLRs
+   ``alpha_ram``    RM_IHPSG13_2P_256x32_c2_bm_bist   4      forward metrics and a-priori LLR
+   ===============  ================================  =====  ===============================
+
+Channel metrics. Each engine has two ``cm_ram`` macros, which together hold
+three codeword slots of 512 steps as a ring of 1,536 steps in 512 words.
+Step ``s`` of metric slot ``M`` is ring position ``r = 512M + s``, in word
+``r div 3``, lane ``r mod 3`` (lane ``l`` at bits ``20l+19`` to ``20l``;
+bits 63 to 60 are 0). Even words lie in the first macro, odd words in the
+second, at address ``word div 2``. Slot boundaries fall inside words, so
+writes are lane-masked.
+
+LLR banks. Bank ``e`` (``llr_ram`` of engine ``e``) holds its engine's 512
+bits for both in-flight slots, a-priori and extrinsic, at address
+``{slot, kind, word}`` (kind 0 a-priori, 1 extrinsic). Lane ``j`` of a word
+(bits ``8j+5`` to ``8j``, bits ``8j+7`` and ``8j+6`` zero) holds bit
+``4n + j`` of natural word ``n``, which is stored at word address
+``m(n)`` of the interleaver map. The engine reaches a bank on port A, the
+exchange on port B.
+
+Forward metrics. ``alpha_ram`` of engine ``e`` holds at address
+``{j mod 2, step - jW}`` the word ``{L(k), A(k)}`` (bits 29 to 24 the
+a-priori LLR, bits 23 to 0 the metrics) of every step ``k`` of window
+``j``. The forward recursion writes it on port A, the backward recursion
+reads the other half on port B.
+
+3.3 Engine schedule
+-------------------
+
+A pass is split into window slots of W cycles. In slot ``j`` the forward
+recursion runs over window ``j``, the training recursion over window
+``j+1`` and the backward recursion over window ``j-1``, each one step a
+cycle. The last backward window ends ``512 + W`` cycles after the first
+forward step. With the pipeline latency of 16 cycles, from the pass start
+to the last extrinsic word written, a pass takes ``512 + W + 16`` cycles,
+624 at W = 96. The recursions never stall: the channel-metric streams are
+served on demand from both macros, from three-word stream buffers, and the
+LLR accesses from small buffers on port A.
+
+The add-compare-select-normalize update of each recursion is one cycle and
+cannot be pipelined. Branch metrics, the extrinsic unit, address generation
+and memory access are pipelined around it.
+
+3.4 Slots and pass order
+------------------------
+
+A codeword holds a metric slot from its frame start until its final pass
+ends, and an in-flight slot (the tag) from its first pass until its final
+stream has left. Its settings and boundary metrics belong to these slots.
+
+The pass sequencer starts a pass when the engines are idle and a slot is
+ready: its codeword fully received for the first pass, or its a-priori
+stream complete for the others. With two ready slots it takes the one that
+did not run last. A received codeword takes a free in-flight slot in order
+of arrival, and its boundary metrics are zeroed then.
+
+4. Throughput
+=============
+
+At 40 Mb/s a codeword arrives every 2,048 / 40 Mb/s = 51.2 us, which is
+5,888 cycles of ``clk``. At P = 8 a pass must start every 736 cycles, so
+one codeword's loop, from a pass start to its next, may take 1,472 cycles.
+The loop holds the longest pass (624 cycles), both streams (512 beats),
+about 10 cycles of exchange pipeline and the decoder's turnaround, at most
+300 cycles: 1,446 cycles, 26 to spare. The decoder accepts the other
+codeword's stream while it returns this one, as the interface requires.
+
+A codeword's metric slot is freed when its final pass ends, about 300
+cycles before the codeword that reuses it begins to arrive.
