@@ -2,8 +2,7 @@
 # ============================================================================
 # dill_det_model.py : bit-exact reference model of the detector
 # ============================================================================
-"""Bit-exact model of dill_det, following the detector specification
-(section 2) and the interface document (sections 3 and 4.4).
+"""Bit-exact model of dill_det.
 
 Run as a script, it reads a samples.hex file and prints the expected
 extrinsic beats in the ext.hex format of tests/cases.

@@ -63,8 +63,8 @@ def clamp10(value):
 
 
 def gaussian(generator):
-    # Irwin-Hall sum of uniforms, unit variance; random.random is the same
-    # generator on every Python 3 release, which keeps the files stable
+    # A sum of uniform numbers is used because random.random gives the same
+    # sequence on every Python 3 release, so the files stay the same.
     return (sum(generator.random() for _ in range(6)) - 3.0) * 2 ** 0.5
 
 
