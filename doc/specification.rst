@@ -65,14 +65,22 @@ word ``{m(3), m(2), m(1), m(0)}``, ``m(w)`` at bits ``5w+4`` to ``5w``.
 2.2 Trellis
 -----------
 
-The state before bit ``k`` is ``S = 2*u1 + u2``, where ``u1`` and ``u2``
-are bits ``k-1`` and ``k-2``. Input bit ``u`` leads from ``S = (a, c)`` to
-``S' = 2u + a``, along the branch of waveform ``w(u, a, c) = 2*(u xor a) +
-(a xor c)``. The branch metric of bit ``k`` is
+The state ``S`` (0 to 3) before bit ``k`` is the carrier phase in quarter
+turns. Input bit ``u`` turns it forward or back:
 
-``g(u, a, c) = m(w(u, a, c)) + (u ? L : 0)``
+``S' = next(S, u) = (S + 1) mod 4`` for ``u = 1``, ``(S + 3) mod 4`` for ``u = 0``
+
+along the branch of waveform ``w(S, u) = (S + u) mod 4``. The phase has
+unbounded memory, so the windows and the boundary metrics matter, and a bit
+sequence and its complement follow different waveforms. The branch metric
+of bit ``k`` is
+
+``g(S, u) = m(w(S, u)) + (u ? L : 0)``
 
 where ``L`` is the bit's 6-bit a-priori LLR (0 in a codeword's first pass).
+Each state is entered by two branches: from ``S' - 1`` with ``u = 1`` over
+waveform ``S'``, and from ``S' + 1`` with ``u = 0`` over waveform
+``S' + 1`` (mod 4).
 
 2.3 Recursions
 --------------
@@ -82,14 +90,15 @@ are stored (24 bits, state ``s`` at bits ``8s-1`` to ``8s-8``). Every
 update adds, compares and selects in full precision, then normalizes to
 state 0 and saturates:
 
-``A'(S') = max over c of [ A(2a + c) + g(u, a, c) ]`` for ``S' = 2u + a``
+``A'(S') = max[ A(S'-1) + g(S'-1, 1), A(S'+1) + g(S'+1, 0) ]``
 
-``B(S) = max over u of [ g(u, a, c) + B'(2u + a) ]`` for ``S = 2a + c``
+``B(S) = max[ g(S, 1) + B'(S+1), g(S, 0) + B'(S-1) ]``
 
 ``X_norm(s) = sat8(X(s) - X(0))``, ``sat8`` clamping to -128 to 127.
 
-The forward recursion gives ``A(k+1)`` from ``A(k)`` and bit ``k``; the
-backward recursions give ``B(k)`` from ``B(k+1)`` and bit ``k``.
+State arithmetic is mod 4. The forward recursion gives ``A(k+1)`` from
+``A(k)`` and bit ``k``. The backward recursions give ``B(k)`` from
+``B(k+1)`` and bit ``k``.
 
 2.4 Windows and boundaries
 --------------------------
@@ -117,7 +126,7 @@ are all boundaries in a codeword's first pass.
 For step ``k`` with forward metric ``A(k)`` and backward metric
 ``B(k+1)`` (the ``B`` that the backward recursion starts the step from),
 
-``V(u) = max over (a, c) of [ A(2a + c) + m(w(u, a, c)) + B(2u + a) ]``
+``V(u) = max over S of [ A(S) + m(w(S, u)) + B(next(S, u)) ]``
 
 ``E(k) = sat6(V(1) - V(0))``, ``sat6`` clamping to -32 to 31.
 

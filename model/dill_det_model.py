@@ -149,13 +149,17 @@ def step_words(coefficients, samples):
 # Trellis
 # ----------------------------------------------------------------------------
 
-def waveform(u, a, c):
-    return 2 * (u ^ a) + (a ^ c)
+def next_state(state, u):
+    return (state + (1 if u else 3)) % 4
 
 
-# (state, input bit, next state, waveform) for S = 2a + c and S' = 2u + a
-BRANCHES = tuple((2 * a + c, u, 2 * u + a, waveform(u, a, c))
-                 for a in (0, 1) for c in (0, 1) for u in (0, 1))
+def waveform(state, u):
+    return (state + u) % 4
+
+
+# (state, input bit, next state, waveform); the state is the phase in quarter turns
+BRANCHES = tuple((state, u, next_state(state, u), waveform(state, u))
+                 for state in range(4) for u in (0, 1))
 
 ZERO_METRICS = (0, 0, 0, 0)
 

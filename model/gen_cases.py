@@ -82,11 +82,11 @@ def signal(generator, coefficients, amplitude, noise, extreme_rate):
     peak = max(abs(c) for c in coefficients) or 1
     scale = amplitude / peak
     samples = []
-    a = c = 0
+    state = 0
     for _ in range(model.BITS):
         u = generator.getrandbits(1)
-        w = model.waveform(u, a, c)
-        a, c = u, a
+        w = model.waveform(state, u)
+        state = model.next_state(state, u)
         even = coefficients[2 * w]
         odd = coefficients[2 * w + 1]
 
@@ -170,6 +170,8 @@ def case_config():
 
     stream.control(7, 0)
     stream.control(model.OPCODE_COEFFICIENT, 0x0800 | 0x10)
+    for index, coefficient in enumerate(COEFFICIENTS_B):
+        stream.control(model.OPCODE_COEFFICIENT, index << 8 | (coefficient & 0xFF))
     stream.codeword(amplitude=60, noise=70)
 
     stream.configure(3, 96, COEFFICIENTS_B, 0)

@@ -152,10 +152,10 @@ def normalization_to_state_zero():
 
 @test
 def sat8_reached():
-    # from a stored spread of 126 one step can move a state 157 below state 0
-    alpha = model.forward_step((0, 0, -126, -126), (15, -16, -16, -16), 0)
-    check(alpha == (0, -128, -31, -126), f"forward {alpha}")
-    beta = model.backward_step((0, -126, 0, -126), (15, -16, -16, -16), 0)
+    # states 1 and 3 at 127 lift state 0 by 142 while state 1 sinks to -16
+    alpha = model.forward_step((0, 127, -128, 127), (15, -16, -16, -16), 0)
+    check(alpha == (0, -128, -31, -127), f"forward {alpha}")
+    beta = model.backward_step((0, 127, -128, 127), (15, -16, -16, -16), 0)
     check(-128 in beta, f"backward {beta}")
 
 
@@ -178,12 +178,12 @@ def brute_force(metrics, apriori, alpha_in, beta_in):
     best = [[None, None] for _ in range(length)]
     for start in range(4):
         for bits in itertools.product((0, 1), repeat=length):
-            a, c = start >> 1, start & 1
+            phase = start
             total = alpha_in[start]
             for k, u in enumerate(bits):
-                total += metrics[k][2 * (u ^ a) + (a ^ c)] + (apriori[k] if u else 0)
-                a, c = u, a
-            total += beta_in[2 * a + c]
+                total += metrics[k][(phase + u) % 4] + (apriori[k] if u else 0)
+                phase = (phase + 2 * u - 1) % 4
+            total += beta_in[phase]
             for k, u in enumerate(bits):
                 if best[k][u] is None or total > best[k][u]:
                     best[k][u] = total
@@ -209,8 +209,8 @@ def full_length(metrics, apriori, alpha_in, beta_in):
     """Forward-backward over the whole quarter without windows."""
     length = len(metrics)
 
-    def branch(k, u, a, c):
-        return metrics[k][2 * (u ^ a) + (a ^ c)] + (apriori[k] if u else 0)
+    def branch(k, phase, u):
+        return metrics[k][(phase + u) % 4] + (apriori[k] if u else 0)
 
     def norm(values):
         return [0] + [max(-128, min(127, values[s] - values[0])) for s in (1, 2, 3)]
@@ -220,24 +220,24 @@ def full_length(metrics, apriori, alpha_in, beta_in):
         previous = alpha[-1]
         values = []
         for next_state in range(4):
-            u, a = next_state >> 1, next_state & 1
-            values.append(max(previous[2 * a + c] + branch(k, u, a, c) for c in (0, 1)))
+            values.append(max(previous[(next_state - 1) % 4] + branch(k, (next_state - 1) % 4, 1),
+                              previous[(next_state + 1) % 4] + branch(k, (next_state + 1) % 4, 0)))
         alpha.append(norm(values))
 
     beta = [None] * length + [list(beta_in)]
     for k in range(length - 1, -1, -1):
         values = []
         for state in range(4):
-            a, c = state >> 1, state & 1
-            values.append(max(branch(k, u, a, c) + beta[k + 1][2 * u + a] for u in (0, 1)))
+            values.append(max(branch(k, state, 1) + beta[k + 1][(state + 1) % 4],
+                              branch(k, state, 0) + beta[k + 1][(state - 1) % 4]))
         beta[k] = norm(values)
 
     extrinsic = []
     for k in range(length):
         best = []
         for u in (0, 1):
-            best.append(max(alpha[k][2 * a + c] + metrics[k][2 * (u ^ a) + (a ^ c)]
-                            + beta[k + 1][2 * u + a] for a in (0, 1) for c in (0, 1)))
+            best.append(max(alpha[k][phase] + metrics[k][(phase + u) % 4]
+                            + beta[k + 1][(phase + 2 * u - 1) % 4] for phase in range(4)))
         extrinsic.append(max(-32, min(31, best[1] - best[0])))
     return extrinsic
 
@@ -245,11 +245,11 @@ def full_length(metrics, apriori, alpha_in, beta_in):
 def strong_quarter(seed):
     generator = random.Random(seed)
     metrics = []
-    a = c = 0
+    phase = 0
     for _ in range(model.STEPS):
         u = generator.getrandbits(1)
-        sent = model.waveform(u, a, c)
-        a, c = u, a
+        sent = (phase + u) % 4
+        phase = (phase + 2 * u - 1) % 4
         metrics.append(tuple(12 if w == sent else generator.randint(-16, 4) for w in range(4)))
     apriori = [generator.randint(-32, 31) for _ in range(model.STEPS)]
     return metrics, apriori
@@ -261,27 +261,24 @@ def mismatches(first, second):
 
 @test
 def windowed_against_full_length():
-    # training of 40 steps or more agrees exactly on these quarters, and
-    # 16 steps visibly do not, which shows that the windows are applied
+    # the last window starts from B_in, as the full-length recursion does, so
+    # it agrees exactly; earlier windows train from zero and agree better as
+    # W grows, which shows that the windows are applied
     alpha_in = (0, -40, 25, 7)
     beta_in = (0, 12, -90, 33)
-    short_differs = False
     for seed in (3, 4, 5):
         metrics, apriori = strong_quarter(seed)
         reference = full_length(metrics, apriori, alpha_in, beta_in)
         check(len(set(reference)) > 20, f"quarter {seed} too uniform to compare")
-        for window in (40, 64, 96):
+        counts = {}
+        for window in (16, 17, 40, 64, 96):
             trace = model.recursions(metrics, apriori, window, alpha_in, beta_in)
-            count = mismatches(trace["extrinsic"], reference)
-            check(count == 0, f"quarter {seed}, W {window}: {count} steps differ")
-        trace = model.recursions(metrics, apriori, 16, alpha_in, beta_in)
-        short_differs = short_differs or mismatches(trace["extrinsic"], reference) > 0
-
-        # the last two windows of W 17 (17 and 2 steps) start from B_in
-        trace = model.recursions(metrics, apriori, 17, alpha_in, beta_in)
-        count = mismatches(trace["extrinsic"][493:], reference[493:])
-        check(count == 0, f"quarter {seed}, W 17: {count} of the last 19 steps differ")
-    check(short_differs, "W 16 agrees everywhere")
+            counts[window] = mismatches(trace["extrinsic"], reference)
+            last = model.windows(window)[-1][0]
+            tail = mismatches(trace["extrinsic"][last:], reference[last:])
+            check(tail == 0, f"quarter {seed}, W {window}: {tail} steps of the last window differ")
+        check(counts[16] > 0, f"quarter {seed}: W 16 agrees everywhere")
+        check(counts[96] < counts[16], f"quarter {seed}: W 96 no closer than W 16 {counts}")
 
 
 @test
@@ -425,6 +422,23 @@ def committed_cases_match_model():
                 beats.extend(stream)
         check(meta[0] in (len(codewords), len(codewords) + 1), f"{name}: segment count")
         check(beats == expected, f"{name}: ext.hex differs from the model")
+
+
+@test
+def cases_carry_information():
+    # a trellis with a complement symmetry gives all-zero LLRs from unknown
+    # boundaries; every pass of every committed case must hold nonzero beats
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    for case in sorted(os.listdir(folder)):
+        path = os.path.join(folder, case, "ext.hex")
+        if not os.path.isfile(path):
+            continue
+        with open(path) as lines:
+            beats = [line.strip() for line in lines if line.strip() and not line.startswith("//")]
+        check(beats and len(beats) % 256 == 0, f"{case}: {len(beats)} beats")
+        for number in range(len(beats) // 256):
+            stream = beats[256 * number:256 * number + 256]
+            check(any(int(beat, 16) for beat in stream), f"{case}: stream {number} all zero")
 
 
 def main():
