@@ -65,28 +65,24 @@ module backward_recursion (
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      case (in_lane)
-        2'd1:    select_metric <= in_word[39:20];
-        2'd2:    select_metric <= in_word[59:40];
-        default: select_metric <= in_word[19:0];
-      endcase
-      select_step <= in_step;
-      select_last <= in_last;
-      select_final <= in_final;
-      select_boundary <= in_boundary;
-    end
+    case (in_lane)
+      2'd1:    select_metric <= in_word[39:20];
+      2'd2:    select_metric <= in_word[59:40];
+      default: select_metric <= in_word[19:0];
+    endcase
+    select_step <= in_step;
+    select_last <= in_last;
+    select_final <= in_final;
+    select_boundary <= in_boundary;
   end
 
   // wait for the forward-metric read
   always_ff @(posedge clk) begin
-    if (select_valid) begin
-      wait_metric <= select_metric;
-      wait_step <= select_step;
-      wait_last <= select_last;
-      wait_final <= select_final;
-      wait_boundary <= select_boundary;
-    end
+    wait_metric <= select_metric;
+    wait_step <= select_step;
+    wait_last <= select_last;
+    wait_final <= select_final;
+    wait_boundary <= select_boundary;
   end
 
   // branch metrics, a-priori LLR from the forward-metric word
@@ -99,17 +95,15 @@ module backward_recursion (
   end
 
   always_ff @(posedge clk) begin
-    if (wait_valid) begin
-      branch_metric <= wait_metric;
-      for (int w = 0; w < 4; w++) begin
-        branch_metric_llr[7*w +: 7] <= 7'(signed'(wait_metric[5*w +: 5])) + 7'(signed'(alpha_word[29:24]));
-      end
-      branch_alpha <= alpha_word[23:0];
-      branch_step <= wait_step;
-      branch_last <= wait_last;
-      branch_final <= wait_final;
-      branch_boundary <= wait_boundary;
+    branch_metric <= wait_metric;
+    for (int w = 0; w < 4; w++) begin
+      branch_metric_llr[7*w +: 7] <= 7'(signed'(wait_metric[5*w +: 5])) + 7'(signed'(alpha_word[29:24]));
     end
+    branch_alpha <= alpha_word[23:0];
+    branch_step <= wait_step;
+    branch_last <= wait_last;
+    branch_final <= wait_final;
+    branch_boundary <= wait_boundary;
   end
 
   // recursion loop

@@ -65,25 +65,23 @@ module extrinsic_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      for (int u = 0; u < 2; u++) begin
-        for (int source = 0; source < 4; source++) begin
-          logic signed [7:0] alpha;
-          logic signed [7:0] beta;
-          logic signed [4:0] metric;
-          int target;
-          int w;
-          target = (u == 1) ? (source + 1) % 4 : (source + 3) % 4;
-          w = (source + u) % 4;
-          alpha = (source == 0) ? 8'sd0 : signed'(in_alpha[8*source-8 +: 8]);
-          beta = (target == 0) ? 8'sd0 : signed'(in_beta[8*target-8 +: 8]);
-          metric = signed'(in_metric[5*w +: 5]);
-          sum[4*u+source] <= 10'(alpha) + 10'(metric) + 10'(beta);
-        end
+    for (int u = 0; u < 2; u++) begin
+      for (int source = 0; source < 4; source++) begin
+        logic signed [7:0] alpha;
+        logic signed [7:0] beta;
+        logic signed [4:0] metric;
+        int target;
+        int w;
+        target = (u == 1) ? (source + 1) % 4 : (source + 3) % 4;
+        w = (source + u) % 4;
+        alpha = (source == 0) ? 8'sd0 : signed'(in_alpha[8*source-8 +: 8]);
+        beta = (target == 0) ? 8'sd0 : signed'(in_beta[8*target-8 +: 8]);
+        metric = signed'(in_metric[5*w +: 5]);
+        sum[4*u+source] <= 10'(alpha) + 10'(metric) + 10'(beta);
       end
-      sum_step <= in_step;
-      sum_last <= in_last;
     end
+    sum_step <= in_step;
+    sum_last <= in_last;
   end
 
   // best path per bit value
@@ -93,31 +91,27 @@ module extrinsic_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      best_zero <= max_zero;
-      best_one <= max_one;
-      best_lane <= sum_step[1:0];
-      best_complete <= (sum_step[1:0] == 2'd0) | sum_last;
-      best_address <= 7'(mult * sum_step[8:2]) + offset;
-    end
+    best_zero <= max_zero;
+    best_one <= max_one;
+    best_lane <= sum_step[1:0];
+    best_complete <= (sum_step[1:0] == 2'd0) | sum_last;
+    best_address <= 7'(mult * sum_step[8:2]) + offset;
   end
 
   // difference, saturated to 6 bits
   assign difference = 11'(best_one) - 11'(best_zero);
 
   always_ff @(posedge clk) begin
-    if (best_valid) begin
-      if (difference > 11'sd31) begin
-        llr <= 6'h1f;
-      end else if (difference < -11'sd32) begin
-        llr <= 6'h20;
-      end else begin
-        llr <= difference[5:0];
-      end
-      llr_lane <= best_lane;
-      llr_complete <= best_complete;
-      llr_address <= best_address;
+    if (difference > 11'sd31) begin
+      llr <= 6'h1f;
+    end else if (difference < -11'sd32) begin
+      llr <= 6'h20;
+    end else begin
+      llr <= difference[5:0];
     end
+    llr_lane <= best_lane;
+    llr_complete <= best_complete;
+    llr_address <= best_address;
   end
 
   // word collector, lanes arrive from 3 down to 0

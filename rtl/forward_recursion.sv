@@ -47,20 +47,18 @@ module forward_recursion (
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      case (in_lane)
-        2'd1:    select_metric <= in_word[39:20];
-        2'd2:    select_metric <= in_word[59:40];
-        default: select_metric <= in_word[19:0];
-      endcase
-      if (in_llr_zero) begin
-        select_llr <= 6'd0;
-      end else begin
-        select_llr <= in_llr_word[6*in_llr_lane +: 6];
-      end
-      select_last <= in_last;
-      select_address <= in_address;
+    case (in_lane)
+      2'd1:    select_metric <= in_word[39:20];
+      2'd2:    select_metric <= in_word[59:40];
+      default: select_metric <= in_word[19:0];
+    endcase
+    if (in_llr_zero) begin
+      select_llr <= 6'd0;
+    end else begin
+      select_llr <= in_llr_word[6*in_llr_lane +: 6];
     end
+    select_last <= in_last;
+    select_address <= in_address;
   end
 
   // branch metrics
@@ -73,15 +71,13 @@ module forward_recursion (
   end
 
   always_ff @(posedge clk) begin
-    if (select_valid) begin
-      branch_metric <= select_metric;
-      for (int w = 0; w < 4; w++) begin
-        branch_metric_llr[7*w +: 7] <= 7'(signed'(select_metric[5*w +: 5])) + 7'(signed'(select_llr));
-      end
-      branch_llr <= select_llr;
-      branch_last <= select_last;
-      branch_address <= select_address;
+    branch_metric <= select_metric;
+    for (int w = 0; w < 4; w++) begin
+      branch_metric_llr[7*w +: 7] <= 7'(signed'(select_metric[5*w +: 5])) + 7'(signed'(select_llr));
     end
+    branch_llr <= select_llr;
+    branch_last <= select_last;
+    branch_address <= select_address;
   end
 
   // recursion loop

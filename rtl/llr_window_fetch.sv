@@ -18,39 +18,36 @@ module llr_window_fetch (
 
   logic       active;
   logic       address_ready;
+  logic       final_window;
   logic [9:0] base;
   logic [6:0] word;
-  logic [9:0] next_base;
 
-  function automatic logic [6:0] top_word(input logic [9:0] step);
-    logic [9:0] top;
-    if (step + 10'(window) >= 10'd512) begin
-      top = 10'd511;
-    end else begin
-      top = step + 10'(window) - 10'd1;
-    end
-    return top[8:2];
-  endfunction
+  logic [9:0] entry_base;
+  logic [9:0] entry_end;
+  logic [9:0] entry_top;
 
-  assign next_base = base + 10'(window);
+  always_comb begin
+    entry_base = prime ? prime_base : base + 10'(window);
+    entry_end = entry_base + 10'(window);
+    entry_top = entry_end[9] ? 10'd511 : entry_end - 10'd1;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
+      final_window <= 1'b0;
       base <= 10'd0;
       word <= 7'd0;
-    end else if (prime) begin
+    end else if (prime || (grant && word == base[8:2] && !final_window)) begin
       active <= enable;
-      base <= prime_base;
-      word <= top_word(prime_base);
+      final_window <= entry_end[9];
+      base <= entry_base;
+      word <= entry_top[8:2];
     end else if (grant) begin
       if (word != base[8:2]) begin
         word <= word - 7'd1;
-      end else if (next_base >= 10'd512) begin
-        active <= 1'b0;
       end else begin
-        base <= next_base;
-        word <= top_word(next_base);
+        active <= 1'b0;
       end
     end
   end

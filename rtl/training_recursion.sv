@@ -48,21 +48,19 @@ module training_recursion (
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      case (in_lane)
-        2'd1:    select_metric <= in_word[39:20];
-        2'd2:    select_metric <= in_word[59:40];
-        default: select_metric <= in_word[19:0];
-      endcase
-      if (in_llr_zero) begin
-        select_llr <= 6'd0;
-      end else begin
-        select_llr <= in_llr_word[6*in_llr_lane +: 6];
-      end
-      select_last <= in_last;
-      select_final <= in_final;
-      select_boundary <= in_boundary;
+    case (in_lane)
+      2'd1:    select_metric <= in_word[39:20];
+      2'd2:    select_metric <= in_word[59:40];
+      default: select_metric <= in_word[19:0];
+    endcase
+    if (in_llr_zero) begin
+      select_llr <= 6'd0;
+    end else begin
+      select_llr <= in_llr_word[6*in_llr_lane +: 6];
     end
+    select_last <= in_last;
+    select_final <= in_final;
+    select_boundary <= in_boundary;
   end
 
   // branch metrics
@@ -75,15 +73,13 @@ module training_recursion (
   end
 
   always_ff @(posedge clk) begin
-    if (select_valid) begin
-      branch_metric <= select_metric;
-      for (int w = 0; w < 4; w++) begin
-        branch_metric_llr[7*w +: 7] <= 7'(signed'(select_metric[5*w +: 5])) + 7'(signed'(select_llr));
-      end
-      branch_last <= select_last;
-      branch_final <= select_final;
-      branch_boundary <= select_boundary;
+    branch_metric <= select_metric;
+    for (int w = 0; w < 4; w++) begin
+      branch_metric_llr[7*w +: 7] <= 7'(signed'(select_metric[5*w +: 5])) + 7'(signed'(select_llr));
     end
+    branch_last <= select_last;
+    branch_final <= select_final;
+    branch_boundary <= select_boundary;
   end
 
   // recursion loop

@@ -27,39 +27,43 @@ module window_walker (
 
   logic       active;
   logic       in_window;
+  logic       final_window;
   logic [6:0] delay;
   logic [6:0] count;
   logic [9:0] base;
   logic [1:0] base_lane;
-  logic [9:0] next_base;
-  logic [1:0] next_lane;
-  logic       last_window;
 
-  function automatic logic [8:0] top_step(input logic [9:0] first);
-    logic [9:0] top;
-    if (first + 10'(window) >= 10'd512) begin
-      top = 10'd511;
+  logic [9:0] entry_base;
+  logic [1:0] entry_lane;
+  logic [9:0] entry_end;
+  logic       entry_final;
+  logic [8:0] entry_step;
+  logic [1:0] entry_top_lane;
+  logic [6:0] entry_offset;
+
+  // first step of the window being entered, either at prime or after the
+  // current window, with its top step and ring lane
+  always_comb begin
+    entry_base = prime ? prime_base : base + 10'(window);
+    entry_lane = prime ? prime_lane : ring_mod[2*(base_lane+2'd1) +: 2];
+    entry_end = entry_base + 10'(window);
+    entry_final = entry_end[9];
+    if (entry_final) begin
+      entry_step = 9'd511;
+      entry_top_lane = final_lane;
+      entry_offset = ~entry_base[6:0];
     end else begin
-      top = first + 10'(window) - 10'd1;
+      entry_step = entry_end[8:0] - 9'd1;
+      entry_top_lane = ring_mod[2*entry_lane +: 2];
+      entry_offset = window - 7'd1;
     end
-    return top[8:0];
-  endfunction
-
-  function automatic logic [1:0] top_lane(input logic [9:0] first, input logic [1:0] first_lane);
-    if (first + 10'(window) >= 10'd512) begin
-      return final_lane;
-    end
-    return ring_mod[2*first_lane +: 2];
-  endfunction
-
-  assign next_base = base + 10'(window);
-  assign next_lane = ring_mod[2*(base_lane+2'd1) +: 2];
-  assign last_window = (next_base >= 10'd512);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       in_window <= 1'b0;
+      final_window <= 1'b0;
       delay <= 7'd0;
       count <= 7'd0;
       base <= 10'd0;
@@ -71,33 +75,36 @@ module window_walker (
     end else if (prime) begin
       active <= 1'b1;
       in_window <= 1'b1;
+      final_window <= entry_final;
       delay <= prime_delay;
       count <= 7'd0;
-      base <= prime_base;
-      base_lane <= prime_lane;
-      step <= top_step(prime_base);
-      lane <= top_lane(prime_base, prime_lane);
+      base <= entry_base;
+      base_lane <= entry_lane;
+      step <= entry_step;
+      lane <= entry_top_lane;
       parity <= prime_parity;
-      offset <= 7'(top_step(prime_base) - prime_base[8:0]);
+      offset <= entry_offset;
     end else if (advance && active) begin
       if (delay != 7'd0) begin
         delay <= delay - 7'd1;
       end else if (count == window - 7'd1) begin
         count <= 7'd0;
-        if (last_window) begin
+        if (final_window) begin
           active <= 1'b0;
           in_window <= 1'b0;
         end else begin
-          in_window <= 1'b1;
-          if (late_final && next_base + 10'(window) > 10'd512) begin
-            delay <= 7'(next_base + 10'(window) - 10'd512);
+          // A short final window can be moved to the end of its slot.
+          if (late_final && entry_final) begin
+            delay <= entry_end[6:0];
           end
-          base <= next_base;
-          base_lane <= next_lane;
-          step <= top_step(next_base);
-          lane <= top_lane(next_base, next_lane);
+          in_window <= 1'b1;
+          final_window <= entry_final;
+          base <= entry_base;
+          base_lane <= entry_lane;
+          step <= entry_step;
+          lane <= entry_top_lane;
           parity <= ~parity;
-          offset <= 7'(top_step(next_base) - next_base[8:0]);
+          offset <= entry_offset;
         end
       end else begin
         count <= count + 7'd1;
@@ -113,8 +120,8 @@ module window_walker (
   end
 
   assign valid = active & in_window & (delay == 7'd0);
-  assign last = in_window & (step == base[8:0]);
-  assign final_step = last & last_window;
-  assign boundary = (next_base + 10'(window) >= 10'd512);
+  assign last = in_window & (offset == 7'd0);
+  assign final_step = last & final_window;
+  assign boundary = entry_final;
 
 endmodule
