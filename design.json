@@ -2,6 +2,7 @@
   "top": "dill_det",
   "files": [
     "rtl/sync_cell.sv",
+    "rtl/sync_bus.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/cm_ram.sv",
@@ -10,6 +11,19 @@
     "rtl/sample_fifo.sv",
     "rtl/control.sv",
     "rtl/metric_unit.sv",
+    "rtl/stream_buffer.sv",
+    "rtl/metric_port.sv",
+    "rtl/window_walker.sv",
+    "rtl/window_fetch.sv",
+    "rtl/forward_fetch.sv",
+    "rtl/llr_window_fetch.sv",
+    "rtl/llr_port.sv",
+    "rtl/forward_acs.sv",
+    "rtl/backward_acs.sv",
+    "rtl/forward_recursion.sv",
+    "rtl/training_recursion.sv",
+    "rtl/backward_recursion.sv",
+    "rtl/extrinsic_unit.sv",
     "rtl/engine.sv",
     "rtl/pass_sequencer.sv",
     "rtl/llr_exchange.sv",
