@@ -69,8 +69,8 @@ module llr_port (
     end
   end
 
-  // extrinsic write queue; credits are taken when a completing step enters
-  // the backward recursion, so the queue never overflows
+  // Extrinsic write queue. A credit is taken when a step that completes a
+  // word enters the backward recursion, which keeps the queue from overflowing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_read <= 2'd0;
