@@ -71,8 +71,6 @@ module control (
   logic [2:0]  hold_mask;
   logic [2:0]  avail;
   logic [2:0]  abort_mask;
-  logic [2:0]  release_1;
-  logic [2:0]  release_2;
   logic        cfg_clk;
 
   logic        receiving;
@@ -134,8 +132,8 @@ module control (
   assign hold_mask  = receiving ? (3'b001 << slot_q) : 3'b000;
   assign abort_mask = rx_abort_q ? (3'b001 << slot_q) : 3'b000;
 
-  // An aborted slot counts as free until cm_free has caught up with it.
-  assign avail = (cm_free | abort_mask | release_1 | release_2) & ~hold_mask;
+  // In the cycle after an abort cm_free still shows the slot as taken.
+  assign avail = (cm_free | abort_mask) & ~hold_mask;
 
   always_comb begin
     if (avail[0]) begin
@@ -167,13 +165,9 @@ module control (
       sample_count <= '0;
       rx_start_q   <= 1'b0;
       rx_abort_q   <= 1'b0;
-      release_1    <= '0;
-      release_2    <= '0;
     end else begin
       rx_start_q <= start_ok;
       rx_abort_q <= lost_abort | clear_abort;
-      release_1  <= abort_mask;
-      release_2  <= release_1;
 
       if (start_ok) begin
         receiving    <= 1'b1;
@@ -181,7 +175,7 @@ module control (
         if (!restart) begin
           slot_q <= start_slot;
         end
-      end else if (lost_abort || clear_abort || drop_set) begin
+      end else if (lost_abort || clear_abort) begin
         receiving <= 1'b0;
       end else if (emit) begin
         sample_count <= sample_count + 12'd1;

@@ -96,7 +96,6 @@ module metric_unit (
   logic               ready_q;
 
   logic               done_pending;
-  logic [1:0]         done_age;
   logic [1:0]         done_slot;
   logic [1:0]         done_engine;
   logic               done_q;
@@ -280,29 +279,22 @@ module metric_unit (
   // Codeword completion
   // ==========================================================================
 
-  // The engine's idle flag is read from the second cycle after it took the
-  // last word, so a registered idle flag cannot report the word as written.
+  // The engine drops mw_idle in the cycle after it takes a word, so the flag
+  // is first read then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_pending <= 1'b0;
-      done_age     <= '0;
       done_slot    <= '0;
       done_engine  <= '0;
       done_q       <= 1'b0;
     end else begin
-      done_q <= 1'b0;
+      done_q <= done_pending & mw_idle[done_engine];
       if (pop && head.last) begin
         done_pending <= 1'b1;
-        done_age     <= '0;
         done_slot    <= head.slot;
         done_engine  <= head.engine;
-      end else if (done_pending) begin
-        if (done_age != 2'd2) begin
-          done_age <= done_age + 2'd1;
-        end else if (mw_idle[done_engine]) begin
-          done_pending <= 1'b0;
-          done_q       <= 1'b1;
-        end
+      end else if (mw_idle[done_engine]) begin
+        done_pending <= 1'b0;
       end
     end
   end
