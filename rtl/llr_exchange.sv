@@ -378,7 +378,7 @@ module llr_exchange (
   // A-priori stream: block writes
   // ==========================================================================
 
-  // Extrinsic reads have the port first; a full buffer is written as word 2b
+  // Extrinsic reads have the port first. A full buffer is written as word 2b
   // of every bank, then word 2b+1.
   assign write_pending = apr_full[write_buffer];
   assign apr_write = write_pending & ~ext_read;

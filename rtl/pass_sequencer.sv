@@ -169,7 +169,7 @@ module pass_sequencer (
         metric_state[i] <= metric_next[i];
       end
 
-      // arrival order: a newly received codeword is younger than all others
+      // arrival order, newest codeword youngest
       for (int i = 0; i < 3; i++) begin
         if (metric_state[i] == METRIC_RECEIVING && metric_next[i] == METRIC_READY) begin
           for (int j = 0; j < 3; j++) begin
@@ -198,7 +198,7 @@ module pass_sequencer (
   assign start = ~status_pass & (|flight_ready);
   assign start_slot = (&flight_ready) ? ~last_slot : flight_ready[1];
 
-  // stream order: with both waiting, the older pass, which is not the last one
+  // stream order: older pass first
   assign ext_req_valid = |flight_send;
   assign ext_req_slot = (&flight_send) ? ~last_slot : flight_send[1];
   assign ext_req_final = flight_final[ext_req_slot];
