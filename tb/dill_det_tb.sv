@@ -1007,21 +1007,49 @@ module dill_det_tb;
   endtask
 
   task automatic test_fifo();
+    int stop;
+    int limit;
     int stops;
     load_case();
-    time_limit_us = 500;
+    time_limit_us = 600;
     start_run();
 
-    // near full: core clock stopped for one to five sample words at a time
+    // stops of one more word each time, until a word is lost
+    flag_check[OVERFLOW] = 1'b0;
+    push_segment(0);
+    stop = 1;
+    limit = 0;
+    while (limit == 0 && word_queue.size() > 0) begin
+      repeat (40 + $urandom_range(80)) @(posedge sample_clk);
+      stop_core_clock(stop);
+      wait_cycles(40);
+      if (status_overflow) begin
+        limit = stop;
+        drop_receiving();
+        expect_flag(OVERFLOW, 1'b1);
+        cut_words();
+      end else begin
+        stop++;
+      end
+    end
+    if (limit == 0)
+      fail("no core clock stop filled the sample FIFO");
+    note($sformatf("a core clock stop of %0d sample words overflows the FIFO", limit));
+    push_control(OPCODE_CLEAR, 0);
+    wait_words();
+    wait_cycles(40);
+    flag_check[OVERFLOW] = 1'b1;
+
+    // back-to-back reads near full; the limit moves by a word with the clock phase
     push_segment(0);
     stops = 0;
     while (word_queue.size() > 0) begin
       repeat (40 + $urandom_range(80)) @(posedge sample_clk);
-      stop_core_clock(1 + stops % 5);
+      stop_core_clock(limit - 2);
       stops++;
     end
     wait_words();
-    note($sformatf("%0d core clock stops while the FIFO filled", stops));
+    note($sformatf("%0d core clock stops of %0d sample words", stops, limit - 2));
 
     // core clock just faster than the sample clock
     clk_half = 12.4 / 2.0;
@@ -1029,7 +1057,7 @@ module dill_det_tb;
     wait_words();
     clk_half = clk_period / 2.0;
 
-    // overflow drops the codeword being received
+    // overflow in the middle of a codeword
     push_segment(2);
     wait_samples(2000);
     drop_receiving();
