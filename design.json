@@ -48,7 +48,7 @@
   "model": "model/dill_det_model.py",
   "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/dill_det/setup.tcl", "sdc": ["constraints/dill_det_func.sdc"]},
+  "flow": {"config": "flow/dill_det/setup.tcl", "sdc": ["constraints/dill_det_func.sdc", "constraints/dill_det_crossings.sdc"]},
   "goal": {"figure": "bench_throughput_mbps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
