@@ -1,0 +1,114 @@
+# ============================================================================
+# setup.tcl : dill_det block settings
+# ============================================================================
+
+package require json
+
+set design        dill_det
+set build_dir     [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/dill_det"}]
+set threads       8
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+set channel       [open design.json]
+set design_json   [json::json2dict [read $channel]]
+close $channel
+set rtl_files     [dict get $design_json files]
+set sdc_func      {constraints/dill_det_func.sdc constraints/dill_det_crossings.sdc}
+set sdc_shift     {constraints/dill_det_shift.sdc constraints/dill_det_crossings.sdc}
+set pin_document  doc/interface.rst
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+
+set platform_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macro_masters {
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+
+set tech_lef      $platform_dir/lef/sg13g2_tech.lef
+set cell_lef      $platform_dir/lef/sg13g2_stdcell.lef
+set macro_lefs    [lmap master $macro_masters {string cat $sram_dir/lef/$master.lef}]
+
+proc corner_libs {cells macros} {
+  global platform_dir sram_dir macro_masters
+  set libs [list $platform_dir/lib/sg13g2_stdcell_$cells.lib]
+  foreach master $macro_masters {
+    lappend libs $sram_dir/lib/${master}_$macros.lib
+  }
+  return $libs
+}
+set slow_libs     [corner_libs slow_1p08V_125C slow_1p08V_125C]
+set fast_libs     [corner_libs fast_1p32V_m40C fast_1p32V_m55C]
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set clock_period_ps 8695
+set dont_use_cells {
+  sg13g2_lgcp_1
+  sg13g2_slgcp_1
+  sg13g2_sighold
+  sg13g2_dfrbp_2
+  sg13g2_dlygate4sd1_1
+  sg13g2_dlygate4sd2_1
+  sg13g2_dlygate4sd3_1
+}
+set tie_high      {sg13g2_tiehi L_HI}
+set tie_low       {sg13g2_tielo L_LO}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core sized so that cells after scan plus macros fill this share of it.
+set utilization   0.52
+set aspect        1.6
+set die_margin_x  10.08
+set die_margin_y  11.34
+set corridor      60.0
+set edge_gap      0.0
+set back_gap      0.0
+set channel_min   80.0
+set pin_keepout  4.2
+set edge_keepout 1.92
+set site          CoreSite
+set row_height    3.78
+set macro_grid_x  3.36
+
+set north_layer   Metal4
+set west_layer    Metal3
+set north_pitch   4.80
+set west_pitch    2.52
+set centre_gap    20.16
+
+set pdn_m5_width  2.0
+set pdn_m5_pitch  30.24
+set pdn_tm1_width 4.0
+set pdn_tm1_pitch 75.6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_enable   scan_en
+set test_ports    {scan_en test_mode}
+set scan_chains   {clk 8 sample_clk 1}
+set scan_flops    {sg13g2_sdfrbpq_1 sg13g2_sdfrbp_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2}
+set first_stage_pattern *stage1*
+set scan_band     120.0
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+
+set signal_layers Metal1-Metal5
+set place_density 0.62
+set uncertainty   0.26

@@ -1,0 +1,104 @@
+# ============================================================================
+# common.tcl : views, loading and queries shared by the stages
+# ============================================================================
+
+source flow/dill_det/setup.tcl
+set_thread_count $threads
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+proc read_views {} {
+  global tech_lef cell_lef macro_lefs slow_libs
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+}
+
+# The flow leaves the test inputs free of case analysis, so that their
+# nets are buffered and the shift paths repaired as well.
+proc load_stage {name} {
+  global build_dir sdc_func platform_dir test_ports
+  read_views
+  read_db $build_dir/$name.odb
+  foreach sdc $sdc_func {
+    read_sdc $sdc
+  }
+  foreach port $test_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  source $platform_dir/setRC.tcl
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb.tmp
+  file rename -force $build_dir/$name.odb.tmp $build_dir/$name.odb
+}
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc macro_insts {} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value grid {origin 0.0}} {
+  return [expr {$origin + floor(($value - $origin) / $grid + 1e-6) * $grid}]
+}
+
+# The port or clock-gate input that a clock pin traces back to.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next ""
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+        set next $input
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
