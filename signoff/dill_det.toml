@@ -1,0 +1,79 @@
+include = "signoff/dill_det.limits.toml"
+design = "design.json"
+
+[vars]
+final = "6_final"
+
+[files]
+synth = "build/dill_det/1_synth.v"
+odb   = "build/dill_det/$final.odb"
+gds   = "build/dill_det/$final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dill_det_func.sdc", "constraints/dill_det_crossings.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dill_det_shift.sdc", "constraints/dill_det_crossings.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.wr_gray*", "u_sample_fifo.wr_bin*"]
+to = ["u_sample_fifo.u_wr_gray_sync.stage1*"]
+reason = "Gray write pointer into the core domain; bit 3 of the Gray and binary counts is one register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.rd_gray*", "u_sample_fifo.rd_bin*"]
+to = ["u_sample_fifo.u_rd_gray_sync.stage1*"]
+gated_by = ["u_core_reset_to_sample.*"]
+reason = "Gray read pointer into the sample domain, cleared with the write side by the synchronized core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_fifo.entry*"]
+reason = "FIFO words, read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "sample_rst_n"]
+to = ["u_core_reset_to_sample.stage1*", "u_sample_reset_to_core.stage1*"]
+reason = "each reset pin, synchronized into the other domain as a synchronous clear"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "sample_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a two-stage reset synchronizer in each domain"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement; the RTL leaves scan_in unread and ties scan_out low"
