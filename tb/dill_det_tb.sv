@@ -1086,10 +1086,8 @@ module dill_det_tb;
     start_run();
     push_segment(0);
     push_segment(1);
-    wait_words();
-    wait_cycles(100);
-    if (tag_cw[0] < 0 && tag_cw[1] < 0 && expected.size() < 2)
-      note("fewer than two codewords in flight at the first cut");
+    while (tag_cw[0] < 0 || tag_cw[1] < 0)
+      @(posedge clk);
 
     // third sample pair of a step triple, swept in steps of 0.9 core cycles
     step = 0.9 * clk_period;
@@ -1102,6 +1100,8 @@ module dill_det_tb;
       sample_reset_pulse(16.0 * sample_period);
       repeat (3) @(posedge sample_clk);
     end
+    if (tag_cw[0] < 0 || tag_cw[1] < 0)
+      fail("a codeword finished before the last cut, so two were not in flight throughout");
     push_segment(2);
     wait_done();
   endtask
@@ -1560,6 +1560,47 @@ module dill_det_tb;
   endtask
 
   // ==========================================================================
+  // Test: received codewords take in-flight slots in order of arrival
+  // ==========================================================================
+
+  // a segment run with its own settings but passes P, set just before its frame start
+  function automatic void push_segment_passes(input int c, input int passes);
+    push_settings(seg_entry[c], 1'b0);
+    for (int i = seg_first[c]; i < seg_first[c] + seg_words[c]; i++) begin
+      if (i == seg_frame[c])
+        push_control(OPCODE_PASSES, passes);
+      push_word(file_word[i], i);
+    end
+  endfunction
+
+  // single-pass codewords free their metric slots at once, but keep their tags while the decoder stalls
+  task automatic test_order();
+    int data [$];
+    load_case();
+    time_limit_us = 700;
+    start_run();
+    for (int c = 0; c < segment_count; c++)
+      if (seg_passes[c] > 0)
+        data.push_back(c);
+    if (data.size() < 3)
+      finish_fail($sformatf("case %s has fewer than three codewords", case_name));
+
+    // the three that wait for a tag are different codewords
+    decoder.ready_hold = 1'b1;
+    for (int n = 0; n < 5; n++)
+      push_segment_passes(data[(n + 1) % data.size()], 1);
+    wait_words();
+    busy_drops = 1;
+    push_segment_part(data[1], 50);
+    wait_words();
+    settle_flags();
+    if (tag_cw[0] >= 0 || tag_cw[1] >= 0 || streams_seen > 0)
+      fail("a stream left while the decoder held ext_ready low");
+    decoder.ready_hold = 1'b0;
+    wait_done();
+  endtask
+
+  // ==========================================================================
   // Test selection
   // ==========================================================================
 
@@ -1577,6 +1618,7 @@ module dill_det_tb;
       "backpressure": default_case = "channels";
       "drop":         default_case = "short";
       "config":       default_case = "config";
+      "order":        default_case = "config";
       default:        finish_fail($sformatf("unknown test %s", test_name));
     endcase
     if (!$value$plusargs("case=%s", case_name))
@@ -1594,6 +1636,7 @@ module dill_det_tb;
       "resets":       test_resets();
       "backpressure": test_backpressure();
       "drop":         test_drop();
+      "order":        test_order();
       default:        test_config();
     endcase
     end_run();
