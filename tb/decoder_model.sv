@@ -68,7 +68,6 @@ module decoder_model (
   int      delay_min      = 1 << 30;
   int      held_max       = 0;
   int      apr_beat_count = 0;
-  longint  apr_start_cycle = 0;
 
   // ==========================================================================
   // Codeword buffers
@@ -250,7 +249,6 @@ module decoder_model (
         send_beat = 0;
         state[send_slot] = SENDING;
         delay = int'(cycle - ended[send_slot]);
-        apr_start_cycle = cycle;
         if (delay > delay_max)
           delay_max = delay;
         if (delay < delay_min)

@@ -433,7 +433,8 @@ module dill_det_tb;
   entry_t word_queue [$];
   entry_t on_bus;
   int     gap_percent;
-  bit     driver_pause;
+
+  // Inputs change 1 ns after the edge, so flops on gated clocks never race them.
 
   always @(posedge sample_clk) begin
     if (sample_valid)
@@ -447,7 +448,7 @@ module dill_det_tb;
     else
       sample_edges_after_sample++;
 
-    if (word_queue.size() > 0 && !driver_pause && !(gap_percent > 0 && int'($urandom_range(99)) < gap_percent)) begin
+    if (word_queue.size() > 0 && !(gap_percent > 0 && int'($urandom_range(99)) < gap_percent)) begin
       on_bus = word_queue.pop_front();
       sample_valid <= #1 1'b1;
       sample_ctrl  <= #1 on_bus.word[20];
@@ -474,38 +475,31 @@ module dill_det_tb;
   endfunction
 
   // control words that move the planned settings to target
-  function automatic void push_settings(input settings_t target, input bit every);
-    if (every || planned.passes != target.passes)
+  function automatic void push_settings(input settings_t target);
+    if (planned.passes != target.passes)
       push_control(OPCODE_PASSES, int'(target.passes));
-    if (every || planned.window != target.window)
+    if (planned.window != target.window)
       push_control(OPCODE_WINDOW, int'(target.window));
     for (int k = 0; k < 8; k++)
-      if (every || planned.coefficients[8 * k +: 8] != target.coefficients[8 * k +: 8])
+      if (planned.coefficients[8 * k +: 8] != target.coefficients[8 * k +: 8])
         push_control(OPCODE_COEFFICIENT, k << 8 | int'(target.coefficients[8 * k +: 8]));
-    if (every || planned.seed != target.seed)
+    if (planned.seed != target.seed)
       push_control(OPCODE_SEED, int'(target.seed));
   endfunction
 
-  // words first to last of a segment (-1: all), after the settings it expects
-  function automatic void push_segment(input int c, input int first = 0, input int last = -1);
-    push_settings(seg_entry[c], 1'b0);
-    if (last < 0)
-      last = seg_words[c] - 1;
-    for (int i = seg_first[c] + first; i <= seg_first[c] + last; i++)
+  // a whole segment, after the settings it expects
+  function automatic void push_segment(input int c);
+    push_settings(seg_entry[c]);
+    for (int i = seg_first[c]; i < seg_first[c] + seg_words[c]; i++)
       push_word(file_word[i], i);
   endfunction
 
   // the segment up to and including its frame start and count data samples
   function automatic void push_segment_part(input int c, input int count);
     int index = seg_first[c];
-    int taken = 0;
-    push_settings(seg_entry[c], 1'b0);
-    while (index < seg_first[c] + seg_words[c]) begin
-      if (word_ordinal[index] >= count)
-        break;
+    push_settings(seg_entry[c]);
+    while (index < seg_first[c] + seg_words[c] && word_ordinal[index] < count) begin
       push_word(file_word[index], index);
-      if (index >= seg_frame[c] && !file_word[index][20])
-        taken++;
       index++;
     end
   endfunction
@@ -543,6 +537,7 @@ module dill_det_tb;
       words_lost++;
       return;
     end
+    // words just after a reset release may be ignored, so the model leaves them out
     if (sample_edges_after_core <= 2 || sample_edges_after_sample <= 1) begin
       words_unsure++;
       return;
@@ -692,6 +687,7 @@ module dill_det_tb;
   // Extrinsic stream checker
   // ==========================================================================
 
+  // The reset synchronizer may start in any state, so outputs are judged from the third edge in reset.
   always @(posedge clk) begin
     if (!rst_n) begin
       core_reset_edges++;
@@ -894,11 +890,6 @@ module dill_det_tb;
       @(posedge clk);
   endtask
 
-  task automatic wait_stream_beat(input int beat);
-    while (!(stream_open && stream_beat == beat))
-      @(posedge clk);
-  endtask
-
   // ==========================================================================
   // Tests
   // ==========================================================================
@@ -918,7 +909,8 @@ module dill_det_tb;
       push_segment(c);
     wait_done();
 
-    // loops of one codeword without a new codeword entering
+    // Passes of two codewords alternate unevenly, so the capacity is half a codeword's loop.
+    // Loops that a new codeword's first pass enters wait for arrivals and are left out.
     interval = 0.0;
     gap = 0;
     for (int id = 0; id < instance_count; id++) begin
@@ -1432,14 +1424,14 @@ module dill_det_tb;
       fail("clear-status word did not clear the flags");
 
     hits = 0;
-    for (int trial = 0; trial < 9; trial++) begin
+    for (int trial = 0; trial < 14; trial++) begin
       push_control(9, 0);
       wait_words();
       wait_cycles(20);
       if (!status_cfg_err || status_tag_err)
         fail("collision trial did not start with status_cfg_err set and status_tag_err clear");
       send_clear(clear_at);
-      inject_at(clear_at + clear_delay - delay + (trial - 4) / 2, taken);
+      inject_at(clear_at + clear_delay - delay + trial % 7 - 3, taken);
       wait_cycles(30);
       fall = flag_change[CFG_ERR];
       if (status_cfg_err || fall <= clear_at)
@@ -1551,7 +1543,7 @@ module dill_det_tb;
     // a frame start with a nonzero value
     for (int c = 0; c < segment_count; c++)
       if (seg_passes[c] == 1 && seg_window[c] != seg_window[0]) begin
-        push_settings(seg_entry[c], 1'b0);
+        push_settings(seg_entry[c]);
         for (int i = seg_first[c]; i < seg_first[c] + seg_words[c]; i++)
           push_word(i == seg_frame[c] ? control_word(OPCODE_FRAME, 16'hffff) : file_word[i], i);
         break;
@@ -1565,7 +1557,7 @@ module dill_det_tb;
 
   // a segment run with its own settings but passes P, set just before its frame start
   function automatic void push_segment_passes(input int c, input int passes);
-    push_settings(seg_entry[c], 1'b0);
+    push_settings(seg_entry[c]);
     for (int i = seg_first[c]; i < seg_first[c] + seg_words[c]; i++) begin
       if (i == seg_frame[c])
         push_control(OPCODE_PASSES, passes);
@@ -1719,7 +1711,6 @@ module dill_det_tb;
     sample_edges_after_core = 0;
     sample_edges_after_sample = 0;
     gap_percent  = 0;
-    driver_pause = 1'b0;
     tag_cw[0]    = -1;
     tag_cw[1]    = -1;
     stream_open  = 1'b0;
