@@ -1424,14 +1424,14 @@ module dill_det_tb;
       fail("clear-status word did not clear the flags");
 
     hits = 0;
-    for (int trial = 0; trial < 14; trial++) begin
+    for (int trial = 0; trial < 25; trial++) begin
       push_control(9, 0);
       wait_words();
       wait_cycles(20);
       if (!status_cfg_err || status_tag_err)
         fail("collision trial did not start with status_cfg_err set and status_tag_err clear");
       send_clear(clear_at);
-      inject_at(clear_at + clear_delay - delay + trial % 7 - 3, taken);
+      inject_at(clear_at + clear_delay - delay + trial % 5 - 2, taken);
       wait_cycles(30);
       fall = flag_change[CFG_ERR];
       if (status_cfg_err || fall <= clear_at)
