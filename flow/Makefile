@@ -23,7 +23,7 @@ synth:
 
 floorplan: synth
 	@$(STAGE) floorplan $(BUILD)/2_floorplan.odb \
-	  -- $(BUILD)/1_synth.v $(COMMON) $(LIB)/floorplan.tcl $(LIB)/pins.tcl $(BLOCK)/floorplan.tcl doc/interface.rst \
+	  -- $(BUILD)/1_synth.v $(COMMON) $(LIB)/floorplan.tcl $(LIB)/scan.tcl $(LIB)/pins.tcl $(BLOCK)/floorplan.tcl doc/interface.rst \
 	  -- $(OPENROAD) $(LIB)/floorplan.tcl
 
 gplace: floorplan

@@ -7,11 +7,8 @@ load_stage 3_gplace
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------
-# Ties and ports
+# Ports
 # ----------------------------------------------------------------------------
-
-repair_tie_fanout -separation 1 [join $tie_high /]
-repair_tie_fanout -separation 1 [join $tie_low /]
 
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
@@ -23,7 +20,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,clone,split"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

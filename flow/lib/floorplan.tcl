@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/lib/common.tcl
+source flow/lib/scan.tcl
 
 read_views
 read_verilog $build_dir/1_synth.v
@@ -61,5 +62,13 @@ set_routing_layers -signal $signal_layers
 # ----------------------------------------------------------------------------
 
 source flow/$design/floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Ties
+# ----------------------------------------------------------------------------
+
+puts "floorplan: [release_scan_pins $scan_flops] scan pins released"
+repair_tie_fanout -separation 1 [join $tie_high /]
+repair_tie_fanout -separation 1 [join $tie_low /]
 
 save_stage 2_floorplan

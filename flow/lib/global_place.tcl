@@ -7,7 +7,7 @@ source flow/lib/scan.tcl
 load_stage 2_floorplan
 set_dont_use $dont_use_cells
 
-global_placement -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
 # Scan chains

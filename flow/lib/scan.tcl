@@ -178,6 +178,35 @@ proc connect_scan_out {name net} {
   error "scan: $name is not driven by a constant"
 }
 
+# Synthesis ties every scan pin low. The ties are let go before placement,
+# so that neither the placer nor the resizer sees one constant net with
+# tens of thousands of loads; stitching connects the pins again.
+proc release_scan_pins {flop_masters} {
+  set tie_nets [dict create]
+  foreach inst [[block] getInsts] {
+    if {[is_tie $inst]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          dict set tie_nets [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  set released 0
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ni $flop_masters} continue
+    foreach pin {SCE SCD} {
+      set iterm [scan_pin $inst $pin]
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $tie_nets [$net getName]]} {
+        $iterm disconnect
+        incr released
+      }
+    }
+  }
+  return $released
+}
+
 proc stitch_scan {domains enable flop_masters first_stage_pattern band} {
   set by_domain [dict create]
   foreach inst [[block] getInsts] {
@@ -212,24 +241,20 @@ proc stitch_scan {domains enable flop_masters first_stage_pattern band} {
     }
   }
 
-  # Constants that now drive nothing
-  set removed 1
-  while {$removed} {
-    set removed 0
-    foreach inst [[block] getInsts] {
-      if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi sg13g2_buf_1}} continue
-      set out [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm L_LO]}]
-      if {[$inst findITerm L_HI] ne "NULL"} {
-        set out [$inst findITerm L_HI]
-      }
-      set net [$out getNet]
-      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
-        odb::dbInst_destroy $inst
-        if {$net ne "NULL"} {
+  # Ties that drove a scan output now drive nothing
+  foreach inst [[block] getInsts] {
+    if {![is_tie $inst]} continue
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [set net [$iterm getNet]] ne "NULL"} {
+        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        if {!$loads} {
           odb::dbNet_destroy $net
         }
-        set removed 1
       }
+    }
+    if {!$loads} {
+      odb::dbInst_destroy $inst
     }
   }
   return $report
