@@ -40,8 +40,9 @@ set core_height [microns [$core dy]]
 # Utilization and outline
 # ----------------------------------------------------------------------------
 
-# Port buffers and ties are added by placement; the starting utilization
-# counts the synthesized cells and the macros.
+# The core is sized at the floorplan from the synthesized cells after scan,
+# less the mapping buffers, which placement replaces, and plus the macros.
+# Buffers and ties are left out here for the same reason.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[block] getInsts] {
@@ -49,8 +50,7 @@ foreach inst [[block] getInsts] {
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {![string match *port_buffer* [$inst getName]] && ![string match input* [$inst getName]] &&
-            ![string match output* [$inst getName]] && [$master getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+  } elseif {![string match sg13g2_buf_* [$master getName]] && [$master getName] ni {sg13g2_tiehi sg13g2_tielo}} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
