@@ -14,8 +14,8 @@ test:
 synth floorplan gplace place checks check-floorplan check-floorplan-fault:
 	@$(FLOW) $@
 
-signoff-early: gplace
-	$(SIGNOFF) --early build/dill_det/3_gplace.odb
+signoff-early: place
+	$(SIGNOFF) --early build/dill_det/4_place.odb
 
 signoff:
 	$(SIGNOFF)

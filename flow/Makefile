@@ -37,8 +37,8 @@ place: gplace
 	  -- $(OPENROAD) $(LIB)/detail_place.tcl
 
 # Constraints, macros and supplies, in both modes
-checks: gplace
-	@for stage in 2_floorplan 3_gplace; do \
+checks: place
+	@for stage in 3_gplace 4_place; do \
 	  for mode in func shift; do \
 	    CHECK_STAGE=$$stage CHECK_MODE=$$mode $(OPENROAD) $(LIB)/checks.tcl \
 	      >$(BUILD)/checks_$${stage}_$$mode.log 2>&1 \
@@ -47,9 +47,9 @@ checks: gplace
 	  done; \
 	done
 
-check-floorplan: gplace
-	@CHECK_DESIGN=$(BUILD)/3_gplace.odb $(OPENROAD) flow/check_floorplan.tcl
+check-floorplan: place
+	@CHECK_DESIGN=$(BUILD)/4_place.odb $(OPENROAD) flow/check_floorplan.tcl
 
 # The floorplan check must fail on a copy of the design with a moved pin.
-check-floorplan-fault: gplace
+check-floorplan-fault: place
 	@flow/check_floorplan_fault.sh

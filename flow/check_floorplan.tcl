@@ -285,23 +285,52 @@ foreach net [[block] getNets] {
 # Scan chains
 # ----------------------------------------------------------------------------
 
+# Loads of a net, looking through the buffers that placement inserts
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      lappend found $bterm
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } else {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
 set in_chain [dict create]
 set index 0
 dict for {domain count} $scan_chains {
   set lengths {}
   for {set chain 0} {$chain < $count} {incr chain; incr index} {
-    set bterm [[block] findBTerm "scan_in\[$index\]"]
-    set net [$bterm getNet]
+    set net [[[block] findBTerm "scan_in\[$index\]"] getNet]
     set length 0
     set last ""
+    set reaches 0
     while {$net ne "NULL"} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD" && [$iterm getNet] eq $net} {
-          set next [$iterm getInst]
+      set next ""
+      foreach load [scan_loads $net] {
+        if {[string match *dbBTerm* $load]} {
+          if {[$load getName] eq "scan_out\[$index\]"} {
+            set reaches 1
+          }
+        } elseif {[[$load getMTerm] getName] eq "SCD"} {
+          set next [$load getInst]
         }
       }
-      if {$next eq "NULL"} break
+      if {$next eq ""} break
       if {[dict exists $in_chain $next]} {
         fail "flop [$next getName] is in two chains"
         break
@@ -314,25 +343,6 @@ dict for {domain count} $scan_chains {
       incr length
       set last $next
       set net [[$last findITerm Q] getNet]
-    }
-    set out_net [[[block] findBTerm "scan_out\[$index\]"] getNet]
-    set reaches 0
-    if {$last ne ""} {
-      set net [[$last findITerm Q] getNet]
-      for {set depth 0} {$depth < 4 && !$reaches} {incr depth} {
-        if {$net eq $out_net} {
-          set reaches 1
-          break
-        }
-        set buffer ""
-        foreach iterm [$net getITerms] {
-          if {[[$iterm getMTerm] getName] eq "A" && [[[$iterm getInst] getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} {
-            set buffer [$iterm getInst]
-          }
-        }
-        if {$buffer eq ""} break
-        set net [[$buffer findITerm X] getNet]
-      }
     }
     if {!$reaches} {
       fail "chain $index does not reach scan_out\[$index\]"

@@ -9,7 +9,7 @@ build=${FLOW_BUILD:-build/dill_det}
 work=$build/check_fault
 mkdir -p "$work"
 
-DEF_FROM=$build/3_gplace.odb DEF_TO=$work/placed.def \
+DEF_FROM=$build/4_place.odb DEF_TO=$work/placed.def \
   openroad -exit -no_init flow/lib/write_def.tcl >"$work/write_def.log" 2>&1
 
 # Move sample_valid east of sample_ctrl: a break of the north-edge order.

@@ -36,8 +36,10 @@ proc load_stage {name} {
   source $platform_dir/setRC.tcl
 }
 
+# Cells added by a stage (ties, buffers) join the supply nets here.
 proc save_stage {name} {
   global build_dir
+  global_connect
   write_db $build_dir/$name.odb.tmp
   file rename -force $build_dir/$name.odb.tmp $build_dir/$name.odb
 }
