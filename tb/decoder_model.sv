@@ -45,6 +45,11 @@ module decoder_model (
   bit      inject_done    = 1'b0;
   longint  inject_cycle   = 0;
 
+  // beat held back until a given cycle; the cycle its transfer took
+  int      hold_beat      = -1;
+  longint  hold_until     = 0;
+  longint  held_taken     = 0;
+
   // apr_last inverted on this beat of the next stream that reaches it
   int      last_error_beat = -1;
   bit      last_error_done = 1'b0;
@@ -230,6 +235,8 @@ module decoder_model (
             last_error_beat = -1;
             last_error_done = 1'b1;
           end
+          if (send_beat == hold_beat)
+            held_taken = cycle;
           apr_beat_count++;
           send_beat++;
           if (send_beat == 256) begin
@@ -282,7 +289,7 @@ module decoder_model (
         apr_tag   <= #1 inject_tag;
         apr_last  <= #1 inject_last;
         apr_llr   <= #1 {$urandom, $urandom};
-      end else if (send_slot >= 0 && !apr_hold) begin
+      end else if (send_slot >= 0 && !apr_hold && !(send_beat == hold_beat && cycle < hold_until)) begin
         apr_valid <= #1 1'b1;
         apr_tag   <= #1 tag[send_slot];
         apr_last  <= #1 (send_beat == 255) ^ (send_beat == last_error_beat);

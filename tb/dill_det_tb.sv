@@ -246,6 +246,11 @@ module dill_det_tb;
   bit          flag_previous [4];
   longint      flag_change   [4];
   longint      clear_cycle;
+  longint      complete_cycle;
+  bit          release_armed;
+  int          release_offset;
+  longint      rise_cycle  [$];
+  int          rise_window [$];
 
   // ==========================================================================
   // Clocks
@@ -568,6 +573,10 @@ module dill_det_tb;
       end
       cw_samples[id]++;
       if (cw_samples[id] == SAMPLES) begin
+        complete_cycle = cycle;
+        if (release_armed)
+          decoder.hold_until = cycle + release_offset;
+        release_armed = 1'b0;
         cw_fate[id] = QUEUED;
         expected.push_back(id);
         receiving = -1;
@@ -717,12 +726,14 @@ module dill_det_tb;
           pass_running = 1'b1;
           pass_cycles = 0;
           pass_started = cycle;
+          rise_cycle.push_back(cycle);
         end
         pass_cycles++;
         activity = cycle;
       end else if (pass_running) begin
         pass_running = 1'b0;
         pass_length.push_back(pass_cycles);
+        rise_window.push_back(pass_cycles - 512 - LATENCY);
         pass_begin.push_back(pass_started);
         if (pass_cycles > pass_longest)
           pass_longest = pass_cycles;
@@ -1569,7 +1580,7 @@ module dill_det_tb;
   task automatic test_order();
     int data [$];
     load_case();
-    time_limit_us = 700;
+    time_limit_us = 2500;
     start_run();
     for (int c = 0; c < segment_count; c++)
       if (seg_passes[c] > 0)
@@ -1590,6 +1601,128 @@ module dill_det_tb;
       fail("a stream left while the decoder held ext_ready low");
     decoder.ready_hold = 1'b0;
     wait_done();
+
+    // ties between a codeword run for 15 passes and single-pass newcomers, twice
+    begin
+      int hits = 0;
+      int after_newcomer = 0;
+      for (int session = 0; session < 2; session++) begin
+        int steady = data[(session + 1) % data.size()];
+        int others [$];
+        foreach (data[i])
+          if (seg_window[data[i]] != seg_window[steady])
+            others.push_back(data[i]);
+        if (others.size() == 0)
+          finish_fail($sformatf("case %s has no two codewords of different windows", case_name));
+        tie_trials(steady, others, hits, after_newcomer);
+        wait_done();
+      end
+      if (hits == 0)
+        fail("no trial made both slots ready in the same cycle just after the steady codeword ran");
+      if (after_newcomer == 0)
+        fail("no trial followed a pass in the newcomer's slot");
+    end
+  endtask
+
+  // With both slots ready in one cycle, the slot that did not run last goes first. The steady
+  // codeword, held at its last a-priori beat, has a fixed start latency, so a newcomer whose pass
+  // starts in exactly that cycle was ready in the same cycle and won the tie.
+  task automatic tie_trials(input int steady, input int newcomers [$], inout int hits, inout int after_newcomer);
+    localparam int LATE    = 0;
+    localparam int EARLY_  = 1;
+    localparam int ATTEMPT = 2;
+    int     delay;
+    int     aim;
+    int     index;
+    int     newcomer;
+    int     kind;
+    bit     steady_last;
+    bit     retry;
+    longint start;
+    longint due;
+
+    // start latency of the steady codeword from its last a-priori beat
+    decoder.hold_beat  = 255;
+    decoder.hold_until = 0;
+    push_segment_passes(steady, 15);
+    while (!(decoder.sending_tag() >= 0 && decoder.send_beat > 128))
+      @(posedge clk);
+    index = rise_cycle.size();
+    while (rise_cycle.size() == index)
+      @(posedge clk);
+    delay = int'(rise_cycle[index] - decoder.held_taken);
+
+    aim = -1;
+    retry = 1'b0;
+    for (int trial = 0; trial < 13; trial++) begin
+      newcomer = newcomers[trial % newcomers.size()];
+      while (expected.size() > 0 || stream_open || (tag_cw[0] >= 0 && tag_cw[1] >= 0))
+        @(posedge clk);
+
+      // newcomer short of its last sample, steady codeword short of its last a-priori beat
+      decoder.hold_until = 64'h7fff_ffff_ffff_ffff;
+      push_segment_passes(newcomer, 1);
+      void'(word_queue.pop_back());
+      wait_words();
+      while (!(decoder.sending_tag() >= 0 && decoder.send_beat == 255))
+        @(posedge clk);
+      wait_cycles(8);
+      if (status_pass)
+        fail("a pass ran while both slots waited");
+      steady_last = rise_window[rise_window.size() - 1] == seg_window[steady];
+
+      // late calibrates the aim, early makes the newcomer's slot run last, and an attempt aims at the tie
+      if (aim < 0 || retry)
+        kind = LATE;
+      else if (trial == 7)
+        kind = EARLY_;
+      else
+        kind = ATTEMPT;
+      retry = kind == ATTEMPT && !steady_last;
+
+      // the last sample, then the held beat, counted from the sample's arrival
+      index = rise_cycle.size();
+      if (kind == EARLY_) begin
+        decoder.hold_until = 0;
+      end else begin
+        release_offset = kind == LATE ? 400 : aim - delay - 1;
+        if (release_offset < 0)
+          release_offset = 0;
+        release_armed = 1'b1;
+      end
+      push_word(file_word[seg_first[newcomer] + seg_words[newcomer] - 1], seg_first[newcomer] + seg_words[newcomer] - 1);
+      while (rise_cycle.size() < index + 2)
+        @(posedge clk);
+      decoder.hold_until = 64'h7fff_ffff_ffff_ffff;
+      while (rise_window.size() < index + 2)
+        @(posedge clk);
+      start = rise_cycle[index];
+      due = decoder.held_taken + delay;
+
+      // the steady codeword starts exactly when due, the newcomer no later; the aim follows the crossing's jitter
+      if (rise_window[index] == seg_window[steady]) begin
+        if (start != due)
+          fail($sformatf("steady codeword started at cycle %0d, expected %0d", start, due));
+        if (kind == ATTEMPT)
+          aim++;
+      end else if (start > due) begin
+        fail($sformatf("newcomer started at cycle %0d although the steady codeword was ready for %0d", start, due));
+      end else if (kind == LATE) begin
+        if (aim < 0)
+          aim = int'(start - complete_cycle);
+      end else if (start < due) begin
+        aim--;
+      end else if (steady_last) begin
+        hits++;
+      end else begin
+        fail($sformatf("both slots ready for cycle %0d, and the slot that ran last went first", due));
+      end
+      if (kind == ATTEMPT && !steady_last)
+        after_newcomer++;
+    end
+    decoder.hold_beat = -1;
+    note($sformatf("pass order with segment %0d steady: start latencies %0d and %0d, %0d ties won after it ran, %0d attempts after the newcomer's slot ran",
+                   steady, delay, aim, hits, after_newcomer));
   endtask
 
   // ==========================================================================
@@ -1722,6 +1855,7 @@ module dill_det_tb;
     passes_checked = 0;
     activity     = 0;
     core_reset_edges = 0;
+    release_armed = 1'b0;
     stall_limit  = 40000;
     time_limit_us = 1500;
     for (int f = 0; f < 4; f++) begin
