@@ -38,11 +38,13 @@
   "more_resets": [{"port": "sample_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "dill_det_tb",
-    "files": ["tb/dill_det_tb.sv"],
+    "files": ["tb/decoder_model.sv", "tb/dill_det_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=windows", "+test=channels", "+test=fifo",
+                 "+test=sample_reset", "+test=core_reset", "+test=random +seed=7", "+test=resets",
+                 "+test=backpressure", "+test=drop", "+test=config", "+test=order"]
   },
   "spec": "doc/specification.rst",
   "model": "model/dill_det_model.py",
