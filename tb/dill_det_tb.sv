@@ -1629,7 +1629,7 @@ module dill_det_tb;
   // starts in exactly that cycle was ready in the same cycle and won the tie.
   task automatic tie_trials(input int steady, input int newcomers [$], inout int hits, inout int after_newcomer);
     localparam int LATE    = 0;
-    localparam int EARLY_  = 1;
+    localparam int EARLY   = 1;
     localparam int ATTEMPT = 2;
     int     delay;
     int     aim;
@@ -1675,14 +1675,14 @@ module dill_det_tb;
       if (aim < 0 || retry)
         kind = LATE;
       else if (trial == 7)
-        kind = EARLY_;
+        kind = EARLY;
       else
         kind = ATTEMPT;
       retry = kind == ATTEMPT && !steady_last;
 
       // the last sample, then the held beat, counted from the sample's arrival
       index = rise_cycle.size();
-      if (kind == EARLY_) begin
+      if (kind == EARLY) begin
         decoder.hold_until = 0;
       end else begin
         release_offset = kind == LATE ? 400 : aim - delay - 1;
