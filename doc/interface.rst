@@ -80,9 +80,13 @@ waits. A word with ``sample_ctrl`` low is a data sample. A word with
 Words pass through an 8-entry FIFO into the core clock domain, where they
 are read at up to one word per ``clk`` cycle. The core side reads
 continuously, so the FIFO fills only when the core clock is stopped or
-slower than specified. A word that finds the FIFO full is lost. The next
-word that is stored carries a lost mark, and on reading it the core sets
-``status_overflow`` and drops the codeword being received, if any.
+slower than specified. At the full input rate about five entries are taken
+by words in the pointer synchronizers, so a stop of the core clock for more
+than about three sample words overflows it. A word that finds the FIFO full
+is lost. The next word that is stored carries a lost mark, and on reading
+it the core sets ``status_overflow`` and drops the codeword being received,
+if any. The marked word itself is then handled as usual, so a marked
+frame-start word starts a new codeword.
 
 3.2 Control words
 -----------------
@@ -156,9 +160,10 @@ cycle. Streams leave in the order in which their passes ended.
 4.3 A-priori handshake
 ----------------------
 
-``apr_ready`` is driven from registered state only. It is high while some
-slot awaits a-priori beats and the a-priori block buffer has room, and it
-does not depend on ``apr_tag`` or ``apr_valid`` in the same cycle. A slot
+``apr_ready`` is driven from registered state only. It is high only while
+some slot awaits a-priori beats and the a-priori block buffer has room, and
+it does not depend on ``apr_tag`` or ``apr_valid`` in the same cycle. It
+drops for one cycle after a beat that may be a stream's 256th. A slot
 awaits beats from the end of its extrinsic stream (other than the final
 one) until its 256th a-priori beat.
 
@@ -205,8 +210,10 @@ The decoder must:
   throughput budget assumes one beat per cycle in each direction;
 - share ``rst_n`` with the detector (see the integration notes).
 
-With these, at P = 8 and W = 96 a pass starts at most every 736 cycles and
-the detector sustains the front end's 40 Mb/s. A decoder that holds only
+With these, at P = 8 and W = 96 each codeword's loop from one pass start
+to its next takes at most 1,472 cycles, so passes start on average at most
+every 736 cycles and the detector sustains the front end's 40 Mb/s. The two
+intervals of a loop need not be equal. A decoder that holds only
 one codeword is busy for 256 + 300 + 256 = 812 cycles a pass and limits the
 rate to 2,048 x 115 MHz / (8 x 812) = 36.3 Mb/s.
 
@@ -270,7 +277,8 @@ A port accepts no transfer while the logic behind it is in reset. After
 beats, and ``ext_valid`` stays low until a pass has ended. Sample words
 presented at the first two rising edges of ``sample_clk`` after
 ``sample_rst_n`` is released may be ignored. Every word from the third edge
-on is taken.
+on is taken. In the same way, sample words presented in the first two
+``sample_clk`` cycles after ``rst_n`` is released are not taken.
 
 7. Pin placement
 ================

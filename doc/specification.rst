@@ -244,8 +244,11 @@ of arrival, and its boundary metrics are zeroed then.
 =============
 
 At 40 Mb/s a codeword arrives every 2,048 / 40 Mb/s = 51.2 us, which is
-5,888 cycles of ``clk``. At P = 8 a pass must start every 736 cycles, so
-one codeword's loop, from a pass start to its next, may take 1,472 cycles.
+5,888 cycles of ``clk``. At P = 8 a pass must start every 736 cycles on
+average, so one codeword's loop, from a pass start to its next, may take
+1,472 cycles. The two codewords' passes need not alternate evenly, and the
+testbench's ``throughput_mbps`` is therefore taken from the loop: 2,048 x
+115 MHz / (8 x loop / 2).
 The loop holds the longest pass (624 cycles), both streams (512 beats),
 about 10 cycles of exchange pipeline and the decoder's turnaround, at most
 300 cycles: 1,446 cycles, 26 to spare. The decoder accepts the other
