@@ -14,6 +14,9 @@ set buffer_distance  100.0
 # 0.32 ns of flop clock to output, rounded up.
 set sram_advance     1.0
 
+# Delay of the SRAM's own branch buffer, which comes after the tree net.
+set branch_delay     0.35
+
 # ----------------------------------------------------------------------------
 # SRAM clock pins off the register tree
 # ----------------------------------------------------------------------------
@@ -36,7 +39,7 @@ foreach inst [macro_insts] {
 # ----------------------------------------------------------------------------
 
 # Liberty's fanout limit of 8 binds the tree too, so leaves hold 8 sinks.
-set_wire_rc -clock -layer Metal4
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_cell \
   -sink_clustering_enable -sink_clustering_size $leaf_cluster \
   -sink_clustering_max_diameter 60 -distance_between_buffers $buffer_distance \
@@ -52,7 +55,7 @@ estimate_parasitics -placement
 # port budgets also use.
 set ::clock_tree_built 1
 set register_latency [mean_clock_arrival clk]
-set target [expr {$register_latency - $sram_advance}]
+set target [expr {$register_latency - $sram_advance - $branch_delay}]
 
 # Each SRAM hangs on the tree net nearest to it whose arrival is closest to
 # the target, through a buffer of its own placed at its clock pins.
@@ -67,10 +70,19 @@ proc tree_nets {clock} {
   return $nets
 }
 
+# Latest rising clock arrival at a pin, in ns
+proc pin_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set latest 0.0
+  dict for {key seconds} [::clock_arrival::edges $vertex rise max] {
+    set latest [expr {max($latest, $seconds * 1e9)}]
+  }
+  return $latest
+}
+
 proc net_arrival {net} {
   set driver [net_driver $net]
-  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-  return [get_property $pin max_rise_arrival]
+  return [pin_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
 }
 
 set candidates [tree_nets clk]
@@ -94,6 +106,7 @@ foreach {iterm old_net} $sram_clock_pins {
 
 # One buffer per SRAM at its clock pins keeps the branch's wire off the
 # leaf level, then the tree is legalized with the rest.
+estimate_parasitics -placement
 foreach inst [macro_insts] {
   set pins {}
   foreach iterm [$inst getITerms] {
@@ -116,8 +129,7 @@ foreach inst [macro_insts] {
     if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
       set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       puts [format "clock: %-40s %s arrival %.3f ns, registers %.3f ns" \
-        [$inst getName] [[$iterm getMTerm] getName] \
-        [get_property $pin max_rise_arrival] $register_latency]
+        [$inst getName] [[$iterm getMTerm] getName] [pin_arrival $pin] $register_latency]
     }
   }
 }
