@@ -346,7 +346,7 @@ dict for {domain count} $scan_chains {
     }
     if {!$reaches} {
       fail "chain $index does not reach scan_out\[$index\]"
-    } elseif {[string match $first_stage_pattern [$last getName]]} {
+    } elseif {[string match $first_stage [$last getName]]} {
       fail "chain $index ends on the first stage [$last getName]"
     }
     lappend lengths $length

@@ -77,8 +77,8 @@ set corridor      60.0
 set edge_gap      0.0
 set back_gap      0.0
 set channel_min   80.0
-set pin_keepout  4.2
-set edge_keepout 1.92
+set pin_keepout   4.2
+set edge_keepout  1.92
 set site          CoreSite
 set row_height    3.78
 set macro_grid_x  3.36
@@ -102,7 +102,7 @@ set scan_enable   scan_en
 set test_ports    {scan_en test_mode}
 set scan_chains   {clk 8 sample_clk 1}
 set scan_flops    {sg13g2_sdfrbpq_1 sg13g2_sdfrbp_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2}
-set first_stage_pattern *stage1*
+set first_stage   *stage1*
 set scan_band     120.0
 
 # ----------------------------------------------------------------------------
@@ -111,4 +111,3 @@ set scan_band     120.0
 
 set signal_layers Metal1-Metal5
 set place_density 0.62
-set uncertainty   0.26

@@ -13,7 +13,7 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 # Scan chains
 # ----------------------------------------------------------------------------
 
-set chains [stitch_scan $scan_chains $scan_enable $scan_flops $first_stage_pattern $scan_band]
+set chains [stitch_scan $scan_chains $scan_enable $scan_flops $first_stage $scan_band]
 set channel [open $build_dir/reports/scan_chains.txt w]
 foreach chain $chains {
   puts $channel [format "%-3s %-12s %6d  %s .. %s" {*}$chain]
