@@ -51,7 +51,7 @@ estimate_parasitics -placement
 # Early SRAM branch
 # ----------------------------------------------------------------------------
 
-# Mean latency of the clk registers, from the signoff helper that the SDC
+# Mean latency of the clk registers, from the procedure in /opt/signoff/sdc.tcl that the SDC
 # port budgets also use.
 set ::clock_tree_built 1
 set register_latency [mean_clock_arrival clk]
