@@ -171,7 +171,39 @@ and are replaced by the synthesis figures in the run records.
                         ``sync_cell``, ``reset_sync``
    ===================  =========================================================
 
-3.2 Memories
+3.2 Size
+--------
+
+The first synthesis gave the counts below, with scan flip-flops and the
+synthesis buffers (run ``place_first``). The block comes out at about 2.4
+times the planned 32,000 cells. Flip-flops take half of the cell area,
+mostly in the engines' metric stream buffers and pipeline registers and in
+the metric unit's product registers.
+
+.. table:: Cells at the first synthesis
+
+   ==================  ======  =====  ======
+   Unit                Cells   Flops  Plan
+   ==================  ======  =====  ======
+   ``engine``, each    15,600  2,000  6,200
+   ``metric_unit``     7,820   499    3,600
+   ``llr_exchange``    2,800   1,046  2,000
+   ``pass_sequencer``  1,546   494    600
+   ``sample_fifo``     1,525   252    700
+   ``control``         1,153   278    700
+   total               77,557  10,747 32,000
+   ==================  ======  =====  ======
+
+The engines keep three recursions. The two-recursion fallback would seed
+the backward recursion at every window boundary from the previous pass,
+which needs up to 31 boundaries of 24 bits per in-flight slot in each
+engine. ``alpha_ram`` has no free port cycle for them, so they would be
+about 1,500 flip-flops per engine, which costs about as many cells as the
+training recursion, its metric stream and its LLR fetch save. The fallback
+would not come nearer the planned size, so the engines keep the planned
+three recursions and their training.
+
+3.3 Memories
 ------------
 
 Every SRAM sits behind a wrapper that ties ``A_DLY`` and ``B_DLY`` to 1
@@ -210,7 +242,7 @@ a-priori LLR, bits 23 to 0 the metrics) of every step ``k`` of window
 ``j``. The forward recursion writes it on port A, the backward recursion
 reads the other half on port B.
 
-3.3 Engine schedule
+3.4 Engine schedule
 -------------------
 
 A pass is split into window slots of W cycles. In slot ``j`` the forward
@@ -227,7 +259,7 @@ The add-compare-select-normalize update of each recursion is one cycle and
 cannot be pipelined. Branch metrics, the extrinsic unit, address generation
 and memory access are pipelined around it.
 
-3.4 Slots and pass order
+3.5 Slots and pass order
 ------------------------
 
 A codeword holds a metric slot from its frame start until its final pass
@@ -256,3 +288,82 @@ codeword's stream while it returns this one, as the interface requires.
 
 A codeword's metric slot is freed when its final pass ends, about 300
 cycles before the codeword that reuses it begins to arrive.
+
+5. Floorplan
+============
+
+5.1 Outline
+-----------
+
+The outline is a rectangle of 1.6:1, long side north. The core is sized so
+that the standard cells after scan insertion, before the clock tree and
+repair, plus the macros fill 52% of it:
+
+``core area = (cell area + macro area) / 0.52``,
+``core height = sqrt(core area / 1.6)``, ``core width = 1.6 x core height``
+
+The 16 macros take 1.733 mm2 (eight ``cm_ram`` of 784.48 x 118.78 um, four
+``llr_ram`` of 685.49 x 219.77 um, four ``alpha_ram`` of 702.83 x 136.97
+um). The first synthesis gave 1.306 mm2 of cells after scan, so the core
+is about 3,044 x 1,894 um (run ``place_first``). The outline is fixed at
+RTL freeze from the frozen netlist.
+
+5.2 Macro fields
+----------------
+
+Every signal pin of the macros lies on one long edge, so the macros stay
+unrotated (R0, MX and their mirrors) and form face-to-face pairs with an
+interface channel between the pin edges. The west field holds engine 0
+above engine 1, the east field engine 2 above engine 3, each engine's group
+mirrored about a corridor of about 60 um at mid-height. From the core edge
+to the corridor a group stacks ``llr_ram`` over ``alpha_ram``, then the two
+``cm_ram``. The channel height follows from the core height less the
+corridor and the macro stack, split over two channels per group:
+
+``channel = (core height / 2 - corridor / 2 - 594.3 um) / 2``
+
+which gives about 150 um. The channels hold the SRAM capture and input
+registers and any hold buffers.
+
+5.3 Spine and north band
+------------------------
+
+The central spine, between the two fields, holds each engine's recursions
+next to its own macros. The shared units lie in a north band under the data
+pins: ``sample_fifo``, ``control`` and ``metric_unit`` west of the centre
+under the front-end pins, ``llr_exchange`` east of it under the decoder
+pins, and ``pass_sequencer`` between them. West-edge pins enter through the
+corridor, which also carries the clock and reset trunks.
+
+5.4 Layers and power
+--------------------
+
+Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5
+horizontal stripes across the macros, which cross their vertical Metal4
+supply pins, and TopMetal1 vertical stripes, which are the block's supply
+pins. ``VDDARRAY!`` joins ``VDD``. TopMetal2 is left to the chip.
+
+6. Clocking
+===========
+
+Each clock has its own tree. The ``clk`` root enters through the west
+corridor. The SRAM clock pins hang on an early branch so that they are
+clocked about 1.0 ns ahead of the registers at the slow corner. The advance
+is set from the SRAM Liberty tables: 1.08 ns of data hold at the slow
+corner, plus 0.06 ns of uncertainty and variation, less 0.32 ns of flop
+clock-to-output, asks for about 0.82 ns, and 1.0 ns leaves margin. It also
+lengthens the read path, where the ``llr_ram`` clock-to-output of 6.6 to
+6.9 ns (7.2 ns with 5% derate) must fit in 8.43 ns with the capture
+register at the pins.
+
+Integrated clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``)
+gate each recursion, the extrinsic unit, the metric unit, the block buffers
+and the configuration registers. Leaf clusters have at most eight sinks,
+because the library limits every net to a fanout of eight.
+
+Every flip-flop is a scan flip-flop. There are eight chains in the ``clk``
+domain of near-equal length and one in the ``sample_clk`` domain, so no
+chain crosses a clock domain, and no chain ends on the first stage of a
+synchronizer. The chains are stitched by placement after global placement.
+
+Timing is signed off flat, since the block has one level and no hierarchy.
