@@ -118,8 +118,12 @@ module extrinsic_unit (
   always_comb begin
     merged_data = collect_data;
     merged_mask = collect_mask;
-    merged_data[6*llr_lane +: 6] = llr;
-    merged_mask[llr_lane] = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      if (llr_lane == 2'(k)) begin
+        merged_data[6*k +: 6] = llr;
+        merged_mask[k] = 1'b1;
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

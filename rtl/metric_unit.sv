@@ -211,11 +211,18 @@ module metric_unit (
   // ==========================================================================
 
   // A quarter's first step drops lanes left over from an abandoned codeword.
+  // Lanes are selected by compare. A store through a variable part-select
+  // comes out of Yosys as a negative-offset select, which Verilator reads
+  // wrongly in the netlists that are simulated for mutants.
   always_comb begin
     fill_data = collect_data;
-    fill_data[20*metric_tag.lane +: 20] = metric;
     fill_mask = metric_tag.first ? 3'b000 : collect_mask;
-    fill_mask[metric_tag.lane] = 1'b1;
+    for (int l = 0; l < 3; l++) begin
+      if (metric_tag.lane == 2'(l)) begin
+        fill_data[20*l +: 20] = metric;
+        fill_mask[l] = 1'b1;
+      end
+    end
   end
 
   assign push = metric_valid & metric_tag.emit;
