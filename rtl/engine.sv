@@ -199,30 +199,32 @@ module engine (
   logic backward_clock;
   logic extrinsic_clock;
 
+  // The gated clocks also run in reset, so the reset values load even where
+  // the reset was already low when the clock started.
   clock_gate u_forward_gate (
     .clk         (clk),
-    .enable      (pass_start | forward_busy),
+    .enable      (~rst_n | pass_start | forward_busy),
     .test_enable (scan_en),
     .gclk        (forward_clock)
   );
 
   clock_gate u_training_gate (
     .clk         (clk),
-    .enable      (pass_start | training_busy),
+    .enable      (~rst_n | pass_start | training_busy),
     .test_enable (scan_en),
     .gclk        (training_clock)
   );
 
   clock_gate u_backward_gate (
     .clk         (clk),
-    .enable      (pass_start | backward_busy),
+    .enable      (~rst_n | pass_start | backward_busy),
     .test_enable (scan_en),
     .gclk        (backward_clock)
   );
 
   clock_gate u_extrinsic_gate (
     .clk         (clk),
-    .enable      (pass_start | extrinsic_busy),
+    .enable      (~rst_n | pass_start | extrinsic_busy),
     .test_enable (scan_en),
     .gclk        (extrinsic_clock)
   );
@@ -734,6 +736,9 @@ module engine (
   assign stall = forward_stall | training_stall | backward_stall;
   assign advance = entering & ~stall;
 
-  no_stall : assert property (@(posedge clk) disable iff (!rst_n) !(entering && stall));
+  // Sampled at the falling edge: at the first rising edge after power-up the
+  // synchronized reset may not be low yet, so the state there is arbitrary.
+  // Every state is registered on rising edges, so no cycle goes unchecked.
+  no_stall : assert property (@(negedge clk) disable iff (!rst_n) !(entering && stall));
 
 endmodule

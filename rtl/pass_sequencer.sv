@@ -299,10 +299,11 @@ module pass_sequencer (
   end
 
   // Settings and boundaries are loaded once per pass and stay stable until
-  // the pass ends, while the store may already take the new boundaries.
+  // the pass ends, while the store may already take the new boundaries. The
+  // clock also runs in reset, so the reset values always load.
   clock_gate u_command_gate (
     .clk         (clk),
-    .enable      (start),
+    .enable      (~rst_n | start),
     .test_enable (scan_en),
     .gclk        (command_clk)
   );
