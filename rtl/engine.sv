@@ -495,9 +495,6 @@ module engine (
   logic       training_metric_pop;
   logic       training_llr_pop;
   logic [23:0] seed;
-  logic        training_first_last;
-
-  assign training_first_last = (10'(window) + 10'(window) >= 10'd512);
 
   window_walker u_training_walker (
     .clk          (training_clock),
@@ -588,7 +585,6 @@ module engine (
     .clk           (training_clock),
     .rst_n         (rst_n),
     .load          (prime),
-    .load_boundary (training_first_last),
     .beta_in       (beta_in),
     .in_valid      (advance & training_valid),
     .in_word       (training_metric_head),

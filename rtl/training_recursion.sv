@@ -6,7 +6,6 @@ module training_recursion (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        load,
-  input  logic        load_boundary,
   input  logic [23:0] beta_in,
   input  logic        in_valid,
   input  logic [59:0] in_word,
@@ -91,10 +90,12 @@ module training_recursion (
   );
 
   // A window ends by loading the start of the next one, which is B_in when
-  // that window is the quarter's last and zero otherwise.
+  // that window is the quarter's last and zero otherwise. The first window
+  // trained is window 1, never the last, since W of at most 96 gives at
+  // least six windows.
   always_ff @(posedge clk) begin
     if (load) begin
-      state <= load_boundary ? beta_in : 24'd0;
+      state <= 24'd0;
     end else if (branch_valid && branch_last) begin
       state <= branch_boundary ? beta_in : 24'd0;
     end else if (branch_valid) begin
