@@ -23,12 +23,12 @@ synth:
 
 floorplan: synth
 	@$(STAGE) floorplan $(BUILD)/2_floorplan.odb \
-	  -- $(BUILD)/1_synth.v $(COMMON) $(LIB)/floorplan.tcl $(LIB)/scan.tcl $(LIB)/pins.tcl $(BLOCK)/floorplan.tcl doc/interface.rst \
+	  -- $(BUILD)/1_synth.v $(COMMON) $(LIB)/floorplan.tcl $(LIB)/scan.tcl $(LIB)/ties.tcl $(LIB)/pins.tcl $(BLOCK)/floorplan.tcl doc/interface.rst \
 	  -- $(OPENROAD) $(LIB)/floorplan.tcl
 
 gplace: floorplan
 	@$(STAGE) gplace $(BUILD)/3_gplace.odb \
-	  -- $(BUILD)/2_floorplan.odb $(COMMON) $(LIB)/global_place.tcl $(LIB)/scan.tcl \
+	  -- $(BUILD)/2_floorplan.odb $(COMMON) $(LIB)/global_place.tcl $(LIB)/scan.tcl $(LIB)/ties.tcl \
 	  -- $(OPENROAD) $(LIB)/global_place.tcl
 
 place: gplace

@@ -4,6 +4,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
+source flow/lib/ties.tcl
 
 read_views
 read_verilog $build_dir/1_synth.v
@@ -68,7 +69,9 @@ source flow/$design/floorplan.tcl
 # ----------------------------------------------------------------------------
 
 puts "floorplan: [release_scan_pins $scan_flops] scan pins released"
-repair_tie_fanout -separation 1 [join $tie_high /]
-repair_tie_fanout -separation 1 [join $tie_low /]
+foreach {tie prefix} [list $tie_high tie_high $tie_low tie_low] {
+  lassign [share_ties {*}$tie $prefix] loads cells
+  puts "floorplan: $loads pins on $cells [lindex $tie 0] cells"
+}
 
 save_stage 2_floorplan

@@ -4,10 +4,20 @@
 
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
+source flow/lib/ties.tcl
 load_stage 2_floorplan
 set_dont_use $dont_use_cells
 
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Ties regrouped by location
+# ----------------------------------------------------------------------------
+
+foreach {tie prefix} [list $tie_high tie_high $tie_low tie_low] {
+  lassign [share_ties {*}$tie $prefix] loads cells
+  puts "global_place: $loads pins on $cells [lindex $tie 0] cells"
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains
