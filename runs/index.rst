@@ -1,0 +1,17 @@
+Runs
+====
+
+Each run that decided something has a record in this folder, and the table
+below lists them with their main figures at the stage they reached. Timing
+is at the slow corner for setup and at the fast corner for hold, with the
+flow's own parasitics unless the record says otherwise.
+
+=========================== =========== ========= ========= ========= ========== ===== =============
+Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   area (um2)
+=========================== =========== ========= ========= ========= ========== ===== =============
+`01_first_place`_           placement   +1.08     0         n/a       n/a        n/a   1,424,235
+`02_shared_ties`_           placement   +0.94     0         n/a       n/a        n/a   1,350,229
+=========================== =========== ========= ========= ========= ========== ===== =============
+
+.. _01_first_place: 01_first_place.rst
+.. _02_shared_ties: 02_shared_ties.rst
