@@ -5,17 +5,72 @@
 SIGNOFF := signoff run signoff/dill_det.toml
 FLOW    := $(MAKE) --no-print-directory -f flow/Makefile
 
-.PHONY: test synth floorplan gplace place checks check-floorplan check-floorplan-fault signoff-early signoff
+.PHONY: test synth floorplan gplace place cts grt route final gds checks check-floorplan check-floorplan-fault \
+        signoff-early signoff check-clocks check-clocks-fault scan-shift scan-shift-fault reset-x reset-x-fault own-checks
 
 test:
 	$(SIGNOFF) --only lock,design,bench,mutants
 	python3 model/test_model.py
 
-synth floorplan gplace place checks check-floorplan check-floorplan-fault:
+synth floorplan gplace place cts grt route final gds checks check-floorplan check-floorplan-fault:
 	@$(FLOW) $@
+
+# ----------------------------------------------------------------------------
+# Own checks on the final layout, each with a run that must fail
+# ----------------------------------------------------------------------------
+
+BUILD := build/dill_det
+
+check-clocks: final
+	@for corner in slow fast; do \
+	  CHECK_DESIGN=$(BUILD)/8_final.odb CHECK_CORNER=$$corner CHECK_SPEF=$(BUILD)/8_final_$$corner.spef \
+	    openroad -exit -no_init flow/check_clocks.tcl >$(BUILD)/reports/check_clocks_$$corner.txt 2>&1 \
+	    || { grep -E '^(FAIL|clock|sram)' $(BUILD)/reports/check_clocks_$$corner.txt; exit 1; }; \
+	  grep -E '^(clock|sram  advance|sram  input|check_clocks)' $(BUILD)/reports/check_clocks_$$corner.txt; \
+	done
+
+# The placed design has no clock tree, so the check must fail on it.
+check-clocks-fault: place
+	@if CHECK_DESIGN=$(BUILD)/4_place.odb CHECK_CORNER=slow \
+	    openroad -exit -no_init flow/check_clocks.tcl >$(BUILD)/check_clocks_fault.log 2>&1; then \
+	  echo "check-clocks-fault: the check passed a design without a clock tree" >&2; exit 1; \
+	fi
+	@grep -m 3 '^FAIL' $(BUILD)/check_clocks_fault.log
+	@echo "check-clocks-fault: a design without a clock tree fails, as it must"
+
+scan-shift: final
+	@tests/scan_shift/run.sh $(BUILD)/8_final.v
+
+# One flop's scan input is tied low in a copy of the netlist, which cuts
+# its chain, so the simulation must fail.
+scan-shift-fault: final
+	@mkdir -p $(BUILD)/scan_shift
+	@python3 tests/scan_shift/cut_chain.py $(BUILD)/8_final.v $(BUILD)/scan_shift/cut_chain.v
+	@if tests/scan_shift/run.sh $(BUILD)/scan_shift/cut_chain.v; then \
+	  echo "scan-shift-fault: a cut chain passed" >&2; exit 1; \
+	fi
+	@echo "scan-shift-fault: a cut chain fails, as it must"
+
+reset-x:
+	@tests/reset_x/run.sh
+
+# Without a reset the control outputs stay unknown, so the run must fail.
+reset-x-fault:
+	@if tests/reset_x/run.sh --fault; then \
+	  echo "reset-x-fault: the run without a reset passed" >&2; exit 1; \
+	fi
+	@echo "reset-x-fault: the run without a reset fails, as it must"
+
+own-checks: reset-x reset-x-fault check-floorplan check-floorplan-fault check-clocks check-clocks-fault \
+            scan-shift scan-shift-fault
 
 signoff-early: place
 	$(SIGNOFF) --early build/dill_det/4_place.odb
 
-signoff:
-	$(SIGNOFF)
+# Every stage to GDS, then sign-off and the own checks, all of which run
+# even when one fails.
+signoff: final
+	@status=0; \
+	$(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status

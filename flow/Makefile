@@ -13,7 +13,11 @@ RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 SDC      := $(wildcard constraints/*.sdc)
 COMMON   := $(BLOCK)/setup.tcl $(LIB)/common.tcl $(SDC)
 
-.PHONY: synth floorplan gplace place checks check-floorplan check-floorplan-fault
+.PHONY: synth floorplan gplace place cts grt route final gds reports checks check-floorplan check-floorplan-fault
+
+# ALONE=1 runs a stage from the database already built, without checking
+# the stages before it.
+after = $(if $(ALONE),,$(1))
 
 synth:
 	@mkdir -p $(BUILD)/reports
@@ -35,6 +39,44 @@ place: gplace
 	@$(STAGE) place $(BUILD)/4_place.odb \
 	  -- $(BUILD)/3_gplace.odb $(COMMON) $(LIB)/detail_place.tcl \
 	  -- $(OPENROAD) $(LIB)/detail_place.tcl
+
+cts: $(call after,place)
+	@$(STAGE) cts $(BUILD)/5_cts.odb \
+	  -- $(BUILD)/4_place.odb $(COMMON) $(LIB)/cts.tcl $(LIB)/scan.tcl $(BLOCK)/clock.tcl \
+	  -- $(OPENROAD) $(LIB)/cts.tcl
+	@$(MAKE) --no-print-directory -f flow/Makefile reports ALONE=1 REPORT_STAGE=5_cts REPORT_PARASITICS=placement
+
+grt: $(call after,cts)
+	@$(STAGE) grt $(BUILD)/6_grt.odb \
+	  -- $(BUILD)/5_cts.odb $(COMMON) $(LIB)/global_route.tcl \
+	  -- $(OPENROAD) $(LIB)/global_route.tcl
+	@$(MAKE) --no-print-directory -f flow/Makefile reports ALONE=1 REPORT_STAGE=6_grt REPORT_PARASITICS=global_routing
+
+route: $(call after,grt)
+	@$(STAGE) route $(BUILD)/7_route.odb \
+	  -- $(BUILD)/6_grt.odb $(COMMON) $(LIB)/detail_route.tcl \
+	  -- $(OPENROAD) $(LIB)/detail_route.tcl
+
+final: $(call after,route)
+	@$(STAGE) final $(BUILD)/8_final.odb \
+	  -- $(BUILD)/7_route.odb $(COMMON) $(LIB)/final.tcl \
+	  -- $(OPENROAD) $(LIB)/final.tcl
+	@$(STAGE) gds $(BUILD)/8_final.gds \
+	  -- $(BUILD)/8_final.odb $(LIB)/gds.sh \
+	  -- $(LIB)/gds.sh
+	@$(MAKE) --no-print-directory -f flow/Makefile reports ALONE=1 REPORT_STAGE=8_final REPORT_PARASITICS=extracted
+
+gds: final
+
+# Timing of one stage, one session per corner
+reports:
+	@for corner in slow fast; do \
+	  REPORT_STAGE=$(REPORT_STAGE) REPORT_CORNER=$$corner REPORT_PARASITICS=$(REPORT_PARASITICS) \
+	    $(STAGE) report_$(REPORT_STAGE)_$$corner $(BUILD)/reports/$(REPORT_STAGE)_$$corner.txt \
+	    -- $(BUILD)/$(REPORT_STAGE).odb $(COMMON) $(LIB)/report.tcl \
+	    -- $(OPENROAD) $(LIB)/report.tcl || exit 1; \
+	  head -n 1 $(BUILD)/reports/$(REPORT_STAGE)_$$corner.txt; \
+	done
 
 # Constraints, macros and supplies, in both modes
 checks: place

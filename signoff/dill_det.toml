@@ -2,7 +2,7 @@ include = "signoff/dill_det.limits.toml"
 design = "design.json"
 
 [vars]
-final = "6_final"
+final = "8_final"
 
 [files]
 synth = "build/dill_det/1_synth.v"

@@ -2,7 +2,8 @@
 # clock.tcl : dill_det clock trees and the early SRAM branch
 # ============================================================================
 
-# Sourced by the clock tree stage on 4_place.odb, after load_stage.
+# Sourced by the clock tree stage on 4_place.odb, after load_stage with
+# the slow and fast corners.
 
 set clock_buffers    {sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_cell  sg13g2_buf_16
@@ -14,7 +15,9 @@ set buffer_distance  100.0
 # 0.32 ns of flop clock to output, rounded up.
 set sram_advance     1.0
 
-# Delay of the SRAM's own branch buffer, which comes after the tree net.
+# Delay of the SRAM's own branch buffer and its wire, which come after the
+# tree net. It was measured at 0.2 to 0.5 ns, and the tree's levels leave
+# an advance of 0.8 to 1.1 ns at most SRAMs.
 set branch_delay     0.35
 
 # ----------------------------------------------------------------------------
@@ -46,6 +49,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_cell \
   -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Early SRAM branch
@@ -54,17 +59,31 @@ estimate_parasitics -placement
 # Mean latency of the clk registers, from the procedure in /opt/signoff/sdc.tcl that the SDC
 # port budgets also use.
 set ::clock_tree_built 1
-set register_latency [mean_clock_arrival clk]
+set register_latency [mean_clock_arrival clk slow]
 set target [expr {$register_latency - $sram_advance - $branch_delay}]
 
 # Each SRAM hangs on the tree net nearest to it whose arrival is closest to
-# the target, through a buffer of its own placed at its clock pins.
+# the target, through a buffer of its own placed at its clock pins. Only
+# ungated nets of the clock below the fanout limit of 8 can take the load.
+proc ungated_root {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
 proc tree_nets {clock} {
   set nets {}
   foreach net [[block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [net_driver $net]
-    if {$driver eq "" || ![string match *buf* [[[$driver getInst] getMaster] getName]]} continue
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    if {[ungated_root $net] ne $clock} continue
     lappend nets $net
   }
   return $nets
@@ -86,38 +105,66 @@ proc net_arrival {net} {
 }
 
 set candidates [tree_nets clk]
-foreach {iterm old_net} $sram_clock_pins {
-  set inst [$iterm getInst]
+puts "clock: [llength $candidates] ungated clk tree nets, target arrival [format %.3f $target] ns"
+set arrivals [dict create]
+set loads [dict create]
+foreach net $candidates {
+  dict set arrivals $net [net_arrival $net]
+  dict set loads $net [expr {[llength [$net getITerms]] - 1}]
+}
+
+# Nets are chosen for every SRAM first and wired afterwards, so that the
+# arrivals are read from one consistent timing graph.
+set choices {}
+foreach inst [macro_insts] {
   set box [$inst getBBox]
   set best ""
   set best_cost 1e30
   foreach net $candidates {
+    if {[dict get $loads $net] >= 8} continue
     set driver [net_driver $net]
     set dbox [[$driver getInst] getBBox]
     set distance [microns [expr {abs([$dbox xMin] - [$box xMin]) + abs([$dbox yMin] - [$box yMin])}]]
-    set cost [expr {abs([net_arrival $net] - $target) * 1000.0 + $distance}]
+    set cost [expr {abs([dict get $arrivals $net] - $target) * 1000.0 + $distance}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
     }
   }
-  $iterm connect $best
+  if {$best eq ""} {
+    error "clock: no tree net left for [$inst getName]"
+  }
+  dict incr loads $best
+  lappend choices $inst $best
 }
 
-# One buffer per SRAM at its clock pins keeps the branch's wire off the
-# leaf level, then the tree is legalized with the rest.
+foreach {inst net} $choices {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+      $iterm connect $net
+    }
+  }
+  puts [format "clock: %-40s on %s, arrival %.3f ns" [$inst getName] [$net getName] [dict get $arrivals $net]]
+}
 estimate_parasitics -placement
-foreach inst [macro_insts] {
+
+# One buffer per SRAM at its clock pins keeps the branch's wire off the
+# leaf level.
+foreach {inst net} $choices {
   set pins {}
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
       lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set pin_box [$iterm getBBox]
     }
   }
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+  set location [list [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
+    [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
     -buffer_name "[$inst getName]_clock_branch" -net_name "[$inst getName]_clock"
 }
 detailed_placement
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Report

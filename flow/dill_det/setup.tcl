@@ -111,3 +111,7 @@ set scan_band     120.0
 
 set signal_layers Metal1-Metal5
 set place_density 0.62
+
+# Hold repair keeps this much beyond the 0.04 ns hold uncertainty, so that
+# the ECO revision's 0.06 ns reopens few paths.
+set hold_margin   0.03

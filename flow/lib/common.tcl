@@ -9,30 +9,49 @@ set_thread_count $threads
 # Views
 # ----------------------------------------------------------------------------
 
-proc read_views {} {
-  global tech_lef cell_lef macro_lefs slow_libs
+# With corners named, each gets its own Liberty set; otherwise the slow
+# corner alone is read.
+proc read_views {{corners {}}} {
+  global tech_lef cell_lef macro_lefs slow_libs fast_libs
   read_lef $tech_lef
   read_lef $cell_lef
   foreach lef $macro_lefs {
     read_lef $lef
   }
-  foreach lib $slow_libs {
-    read_liberty $lib
+  if {![llength $corners]} {
+    foreach lib $slow_libs {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
-# The flow leaves the test inputs free of case analysis, so that their
-# nets are buffered and the shift paths repaired as well.
-proc load_stage {name} {
-  global build_dir sdc_func platform_dir test_ports
-  read_views
-  read_db $build_dir/$name.odb
+proc read_constraints {} {
+  global sdc_func test_ports
   foreach sdc $sdc_func {
     read_sdc $sdc
   }
   foreach port $test_ports {
     unset_case_analysis [get_ports $port]
   }
+}
+
+# The flow leaves the test inputs free of case analysis, so that their
+# nets are buffered and the shift paths repaired as well. From the clock
+# tree on, the SDC propagates the clocks and sets the port budgets
+# against the mean register latency.
+proc load_stage {name {corners {}} {tree_built 0}} {
+  global build_dir platform_dir
+  set ::clock_tree_built $tree_built
+  read_views $corners
+  read_db $build_dir/$name.odb
+  read_constraints
   source $platform_dir/setRC.tcl
 }
 

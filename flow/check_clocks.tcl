@@ -1,0 +1,164 @@
+# ============================================================================
+# check_clocks.tcl : clock latency, skew and the early SRAM branch
+# ============================================================================
+
+# CHECK_DESIGN names the database, CHECK_CORNER the corner (slow or fast),
+# and CHECK_SPEF, if set, its extracted parasitics; without it the wires
+# are estimated from placement.
+
+source flow/lib/common.tcl
+
+set design_file $::env(CHECK_DESIGN)
+set corner      $::env(CHECK_CORNER)
+set failures    0
+
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+foreach file [list $design_file {*}[expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]] {
+  if {![file exists $file]} {
+    puts "FAIL missing $file"
+    exit 1
+  }
+}
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+foreach lib [set ${corner}_libs] {
+  read_liberty $lib
+}
+read_db $design_file
+set ::clock_tree_built 1
+foreach sdc $sdc_func {
+  read_sdc $sdc
+}
+source $platform_dir/setRC.tcl
+if {[info exists ::env(CHECK_SPEF)]} {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Register latency and skew per clock
+# ----------------------------------------------------------------------------
+
+# The early SRAM advance is counted against the mean latency of the
+# registers, which the port budgets also use.
+set macro_masters_found [lsort -unique [lmap inst [macro_insts] {[$inst getMaster] getName}]]
+set latencies [::clock_arrival::latencies $macro_masters_found]
+set means [dict create]
+foreach clock {clk sample_clk} {
+  if {![dict exists $latencies $clock]} {
+    fail "$clock reaches no register through a propagated tree"
+    continue
+  }
+  set values {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    dict for {name seconds} $corners {
+      lappend values [expr {$seconds * 1e9}]
+    }
+  }
+  set count [llength $values]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
+  dict set means $clock $mean
+  puts [format "clock %-10s %s: %5d registers, insertion %.3f / %.3f / %.3f ns (min / mean / max), skew %.3f ns" \
+    $clock $corner $count $low $mean $high [expr {$high - $low}]]
+  if {$mean <= 0.0} {
+    fail "$clock has no insertion delay: the tree is not built"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Fanout of the tree
+# ----------------------------------------------------------------------------
+
+# The Liberty fanout limit of 8 holds on clock nets as well.
+set widest 0
+set clock_nets 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  incr clock_nets
+  set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+  set widest [expr {max($widest, $loads)}]
+  if {$loads > 8} {
+    fail "clock net [$net getName] drives $loads pins"
+  }
+}
+puts "clock nets: $clock_nets, largest fanout $widest"
+
+# ----------------------------------------------------------------------------
+# Early SRAM branch
+# ----------------------------------------------------------------------------
+
+# The advance is set at the slow corner from the SRAM hold tables (1.08 ns
+# data hold, plus uncertainty and variation, less the launching flop's
+# clock to output), so only there is it held to a window. The window is
+# as wide as one level of the register tree, on which the branches hang.
+set advance_window {0.75 1.25}
+set advances {}
+foreach inst [macro_insts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK}} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrival clk]} {
+      fail "[get_full_name $pin] is not clocked by clk"
+      continue
+    }
+    set latency [expr {[lindex [dict values [dict get $arrival clk]] 0] * 1e9}]
+    if {![dict exists $means clk]} continue
+    set advance [expr {[dict get $means clk] - $latency}]
+    lappend advances $advance
+    puts [format "sram  %-44s %s latency %.3f ns, advance %.3f ns" \
+      [get_full_name $pin] $corner $latency $advance]
+    if {$corner eq "slow" && ($advance < [lindex $advance_window 0] || $advance > [lindex $advance_window 1])} {
+      fail [format "%s advance %.3f ns outside %.2f to %.2f ns" [get_full_name $pin] $advance {*}$advance_window]
+    }
+  }
+}
+if {[llength $advances]} {
+  puts [format "sram  advance %s: %.3f to %.3f ns over %d clock pins" $corner \
+    [tcl::mathfunc::min {*}$advances] [tcl::mathfunc::max {*}$advances] [llength $advances]]
+} else {
+  fail "no SRAM clock pin found"
+}
+
+# ----------------------------------------------------------------------------
+# SRAM input hold
+# ----------------------------------------------------------------------------
+
+set sram_inputs {}
+foreach inst [macro_insts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {A_CLK B_CLK} && [$iterm getNet] ne "NULL"} {
+      lappend sram_inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+set paths [find_timing_paths -path_delay min -to $sram_inputs -group_path_count 1 -endpoint_path_count 1]
+if {![llength $paths]} {
+  fail "no hold check reaches an SRAM input"
+} else {
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  puts [format "sram  input hold %s: worst slack %.3f ns at %s" $corner $slack \
+    [get_full_name [get_property $path endpoint]]]
+  if {$slack < 0.0} {
+    fail [format "SRAM input hold slack %.3f ns at %s" $slack $corner]
+  }
+}
+
+if {$failures} {
+  puts "check_clocks: $failures failures"
+  exit 1
+}
+puts "check_clocks: $corner passed"

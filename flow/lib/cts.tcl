@@ -1,0 +1,48 @@
+# ============================================================================
+# cts.tcl : clock trees, then setup and hold repair at both corners
+# ============================================================================
+
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+load_stage 4_place {slow fast}
+set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Trees and the early SRAM branch
+# ----------------------------------------------------------------------------
+
+source flow/$design/clock.tcl
+
+# ----------------------------------------------------------------------------
+# Port budgets against the built tree
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+puts [format "cts: before repair, setup WNS %.3f ns, hold WNS %.3f ns" \
+  [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+
+# ----------------------------------------------------------------------------
+# Repair at both corners
+# ----------------------------------------------------------------------------
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+
+# Hold repair may use the delay cells that synthesis leaves alone. The
+# margin of 0.03 ns comes on top of the 0.04 ns hold uncertainty.
+unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+set_dont_use $dont_use_cells
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+puts [format "cts: setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns" \
+  [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+  [expr {[sta::worst_slack_cmd min] * 1e9}]]
+
+save_stage 5_cts

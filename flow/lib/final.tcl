@@ -1,0 +1,16 @@
+# ============================================================================
+# final.tcl : fill, final database, DEF and netlists
+# ============================================================================
+
+source flow/lib/common.tcl
+load_stage 7_route
+
+# Decap cells break Metal1 spacing (M1.b) in the kit's deck, so the rows
+# are closed with plain fill cells only.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+
+save_stage 8_final
+write_def $build_dir/8_final.def
+write_verilog $build_dir/8_final.v
+write_verilog -include_pwr_gnd $build_dir/8_final_power.v
