@@ -11,7 +11,9 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 =========================== =========== ========= ========= ========= ========== ===== =============
 `01_first_place`_           placement   +1.08     0         n/a       n/a        n/a   1,424,235
 `02_shared_ties`_           placement   +0.94     0         n/a       n/a        n/a   1,350,229
+`03_clock_tree`_            clock tree  +0.89     0         +0.018    n/a        n/a   1,509,071
 =========================== =========== ========= ========= ========= ========== ===== =============
 
 .. _01_first_place: 01_first_place.rst
 .. _02_shared_ties: 02_shared_ties.rst
+.. _03_clock_tree: 03_clock_tree.rst
