@@ -8,29 +8,37 @@ and a-priori LLRs with an LDPC decoder for up to 15 passes per 2,048-bit
 codeword. Two codewords are in flight while a third arrives. The block holds
 16 SRAM macros of the kit.
 
-![placed dill_det](runs/place_first/layout.png)
+![placed dill_det](runs/ties_place.png)
 
 ## Targets and results
 
-The table gives every target of the specification against the latest
-measured figure and the run that produced it. Runs are recorded under
-`runs/`.
+The table gives the targets of the specification against the latest
+measured figure and the run that produced it. Records of the runs are in
+`runs/`, and the testbench figures come from
+`signoff run signoff/dill_det.toml --only lock,design,bench,coverage,mutants`.
 
-| Target                               | Limit              | Measured          | Run and commit                  |
-|--------------------------------------|--------------------|-------------------|---------------------------------|
-| longest pass (`bench_pass_cycles`)   | at most 640 cycles | 624               | bench `test=workload`, TBD      |
-| throughput at P = 8                  | at least 40 Mb/s   | TBD               | bench `test=workload`, TBD      |
-| setup slack, slow corner, placed     | WNS at least -0.43 ns (trial) | TBD    | `runs/place_first`              |
-| standard cells                       | about 32,000       | TBD               | first synthesis                 |
-| starting utilization                 | 52%                | TBD               | `runs/place_first`              |
-| routed sign-off, both modes          | SIGNOFF PASS       | not run           | open                            |
+| Target                                   | Limit                  | Measured               | Run, commit                           |
+|------------------------------------------|------------------------|------------------------|---------------------------------------|
+| longest pass (`bench_pass_cycles`)       | at most 640 cycles     | 624                    | bench `test=workload`, 0985e47        |
+| throughput at P = 8 (`bench_throughput_mbps`) | at least 40 Mb/s  | 40.52                  | bench `test=workload`, 0985e47        |
+| line and branch coverage                 | 90% each               | 99.8%, 99.3%           | coverage, 0985e47                     |
+| mutants, all and control logic           | 26 of 30, 14 of 20     | 28 of 30, 18 of 20     | mutants, 0985e47                      |
+| placed setup slack, slow corner          | at least -0.43 ns      | +0.94 ns               | `runs/02_shared_ties`, 93d4cf0        |
+| starting utilization                     | 52%                    | 51.99%                 | `runs/02_shared_ties`, 93d4cf0        |
+| outline                                  | 1.6:1, long side north | 3,057.6 x 1,912.7 um   | `runs/02_shared_ties`, 93d4cf0        |
+| standard cells                           | about 32,000           | 72,936 logic, 77,178 in all | synthesis, 0985e47               |
+| routed sign-off, both modes and corners  | SIGNOFF PASS           | not reached            | open                                  |
+| ECO revision                             | its own sign-off       | not started            | open                                  |
 
 ## State
 
-Closed at this commit: specification, reference model, full RTL, testbench
-and the flow through detailed placement with the CI checks. Open: clock
-tree, routing, GDS and the full sign-off run; the ECO revision. The design
-is not signed off.
+At this commit the specification, reference model, RTL, testbench and the
+flow through detailed placement are in place, and CI runs the tests with
+mutants, the flow through global placement, sign-off's early checks and
+the floorplan check. The block is about 2.3 times the planned cell count
+(the specification's size section gives the units and the reason). Clock
+tree, routing, GDS and the full sign-off run are open, so the design is
+not signed off.
 
 ## Use
 
@@ -41,7 +49,7 @@ SG13G2 kit under `$PDK_ROOT`.
 
 | Command               | What it does                                                          |
 |-----------------------|-----------------------------------------------------------------------|
-| `make test`           | the test command: sign-off's lock, design, bench and mutant checks and the model's self-test |
+| `make test`           | the test command: sign-off's lock, design, bench, coverage, mutant and goal checks and the model's self-test |
 | `make place`          | synthesis, floorplan, global placement, scan stitching, detailed placement |
 | `make signoff-early`  | sign-off's early checks on the placed database                        |
 | `make check-floorplan`| the floorplan targets on the placed database                          |
