@@ -6,7 +6,7 @@ SIGNOFF := signoff run signoff/dill_det.toml
 FLOW    := $(MAKE) --no-print-directory -f flow/Makefile
 
 .PHONY: test synth floorplan gplace place cts grt route final gds checks check-floorplan check-floorplan-fault \
-        signoff-early signoff check-clocks check-clocks-fault scan-shift scan-shift-fault reset-x reset-x-fault own-checks
+        signoff-early signoff check-clocks check-clocks-fault scan-shift scan-shift-fault reset-x reset-x-netlist reset-x-fault own-checks
 
 test:
 	$(SIGNOFF) --only lock,design,bench,mutants
@@ -54,6 +54,9 @@ scan-shift-fault: final
 reset-x:
 	@tests/reset_x/run.sh
 
+reset-x-netlist: final
+	@tests/reset_x/run.sh --netlist $(BUILD)/8_final.v
+
 # Without a reset the control outputs stay unknown, so the run must fail.
 reset-x-fault:
 	@if tests/reset_x/run.sh --fault; then \
@@ -61,7 +64,7 @@ reset-x-fault:
 	fi
 	@echo "reset-x-fault: the run without a reset fails, as it must"
 
-own-checks: reset-x reset-x-fault check-floorplan check-floorplan-fault check-clocks check-clocks-fault \
+own-checks: reset-x reset-x-netlist reset-x-fault check-floorplan check-floorplan-fault check-clocks check-clocks-fault \
             scan-shift scan-shift-fault
 
 signoff-early: place

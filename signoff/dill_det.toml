@@ -1,6 +1,9 @@
 include = "signoff/dill_det.limits.toml"
 design = "design.json"
 
+# 90,000 cells flat on 5.8 mm2: every tool gets four times its time-out.
+patience = 4
+
 [vars]
 final = "8_final"
 

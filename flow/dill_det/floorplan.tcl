@@ -140,6 +140,24 @@ foreach inst [macro_insts] {
     [expr {$urx + $edge_keepout}] [expr {$ury + $north}]]
 }
 
+# The corridor beside the fields holds no cells. A cell there can reach
+# the channels only across an SRAM, which leaves no vertical track free,
+# and the first global route overflowed on exactly those crossings.
+set corridor_low  [expr {$corridor_y - $corridor_rows * $row_height / 2.0}]
+set corridor_high [expr {$corridor_y + $corridor_rows * $row_height / 2.0}]
+set west_end $core_llx
+set east_end $core_urx
+foreach inst [macro_insts] {
+  set box [$inst getBBox]
+  if {[microns [$box xMin]] < ($core_llx + $core_urx) / 2.0} {
+    set west_end [expr {max($west_end, [microns [$box xMax]] + $edge_keepout)}]
+  } else {
+    set east_end [expr {min($east_end, [microns [$box xMin]] - $edge_keepout)}]
+  }
+}
+create_blockage -region [list $core_llx $corridor_low $west_end $corridor_high]
+create_blockage -region [list $east_end $corridor_low $core_urx $corridor_high]
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
 load_stage 5_cts {slow fast} 1
+set layer_adjustments {Metal1 0.8 Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------
@@ -60,12 +61,25 @@ check_placement -verbose
 # the router. Crowded lower layers slow detailed routing, so their share
 # is cut more than that of the upper ones.
 set_routing_layers -signal $signal_layers -clock Metal2-Metal5
-foreach {layer adjustment} {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -congestion_iterations 100 -verbose \
-  -congestion_report_file $build_dir/reports/congestion.rpt
+# A congested result is kept for inspection, and the stage fails on it.
+set congestion_report $build_dir/reports/congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $congestion_report
+set overflow_markers 0
+if {[file exists $congestion_report]} {
+  set channel [open $congestion_report]
+  set overflow_markers [regexp -all {violation type} [read $channel]]
+  close $channel
+}
+if {$overflow_markers} {
+  write_db $build_dir/6_grt_congested.odb
+  error "global_route: $overflow_markers congested gcells, see $congestion_report"
+}
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -78,9 +92,29 @@ check_antennas -report_file $build_dir/reports/antenna_grt.txt
 # Timing at global route
 # ----------------------------------------------------------------------------
 
+proc report_slack {when} {
+  puts [format "global_route: %s, setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns" $when \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+    [expr {[sta::worst_slack_cmd min] * 1e9}]]
+}
+
 estimate_parasitics -global_routing
-puts [format "global_route: setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns" \
-  [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
-  [expr {[sta::worst_slack_cmd min] * 1e9}]]
+report_slack "routed wires"
+
+# Repair on the routed wires only where they broke timing, since each
+# incremental route costs minutes.
+if {[sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0} {
+  global_route -start_incremental
+  if {[sta::worst_slack_cmd max] < 0.0} {
+    repair_timing -setup -setup_margin 0.0
+  }
+  unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  set_dont_use $dont_use_cells
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
+  report_slack "after repair"
+}
 
 save_stage 6_grt
