@@ -9,7 +9,7 @@ FLOW    := $(MAKE) --no-print-directory -f flow/Makefile
         signoff-early signoff check-clocks check-clocks-fault scan-shift scan-shift-fault reset-x reset-x-netlist reset-x-fault own-checks
 
 test:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals
 	python3 model/test_model.py
 
 synth floorplan gplace place cts grt route final gds checks check-floorplan check-floorplan-fault:
