@@ -13,9 +13,11 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 `02_shared_ties`_           placement   +0.94     0         n/a       n/a        n/a   1,350,229
 `03_clock_tree`_            clock tree  +0.89     0         +0.018    n/a        n/a   1,509,071
 `04_grt_corridor`_          global rt.  n/a       n/a       n/a       2,539      n/a   1,509,071
+`05_global_route`_          global rt.  +0.046    0         -0.109    0          n/a   1,535,610
 =========================== =========== ========= ========= ========= ========== ===== =============
 
 .. _01_first_place: 01_first_place.rst
 .. _02_shared_ties: 02_shared_ties.rst
 .. _03_clock_tree: 03_clock_tree.rst
 .. _04_grt_corridor: 04_grt_corridor.rst
+.. _05_global_route: 05_global_route.rst
