@@ -13,7 +13,7 @@ RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 SDC      := $(wildcard constraints/*.sdc)
 COMMON   := $(BLOCK)/setup.tcl $(LIB)/common.tcl $(SDC)
 
-.PHONY: synth floorplan gplace place cts grt route final gds reports checks check-floorplan check-floorplan-fault
+.PHONY: synth floorplan gplace place cts grt route repair final gds reports checks check-floorplan check-floorplan-fault
 
 # ALONE=1 runs a stage from the database already built, without checking
 # the stages before it.
@@ -57,9 +57,14 @@ route: $(call after,grt)
 	  -- $(BUILD)/6_grt.odb $(COMMON) $(LIB)/detail_route.tcl \
 	  -- $(OPENROAD) $(LIB)/detail_route.tcl
 
-final: $(call after,route)
+repair: $(call after,route)
+	@$(STAGE) repair $(BUILD)/7_repair.odb \
+	  -- $(BUILD)/7_route.odb $(COMMON) $(LIB)/route_repair.tcl \
+	  -- $(OPENROAD) $(LIB)/route_repair.tcl
+
+final: $(call after,repair)
 	@$(STAGE) final $(BUILD)/8_final.odb \
-	  -- $(BUILD)/7_route.odb $(COMMON) $(LIB)/final.tcl \
+	  -- $(BUILD)/7_repair.odb $(COMMON) $(LIB)/final.tcl \
 	  -- $(OPENROAD) $(LIB)/final.tcl
 	@$(STAGE) gds $(BUILD)/8_final.gds \
 	  -- $(BUILD)/8_final.odb $(LIB)/gds.sh \

@@ -4,7 +4,8 @@ Runs
 Each run that decided something has a record in this folder, and the table
 below lists them with their main figures at the stage they reached. Timing
 is at the slow corner for setup and at the fast corner for hold, with the
-flow's own parasitics unless the record says otherwise.
+flow's own parasitics unless the record says otherwise. The DRC column
+counts the router's violations.
 
 =========================== =========== ========= ========= ========= ========== ===== =============
 Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   area (um2)
@@ -14,6 +15,7 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 `03_clock_tree`_            clock tree  +0.89     0         +0.018    n/a        n/a   1,509,071
 `04_grt_corridor`_          global rt.  n/a       n/a       n/a       2,539      n/a   1,509,071
 `05_global_route`_          global rt.  +0.046    0         -0.109    0          n/a   1,535,610
+`06_detail_route`_          final       +0.352    0         -0.180    0          0     1,535,926
 =========================== =========== ========= ========= ========= ========== ===== =============
 
 .. _01_first_place: 01_first_place.rst
@@ -21,3 +23,4 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 .. _03_clock_tree: 03_clock_tree.rst
 .. _04_grt_corridor: 04_grt_corridor.rst
 .. _05_global_route: 05_global_route.rst
+.. _06_detail_route: 06_detail_route.rst

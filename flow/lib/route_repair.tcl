@@ -1,0 +1,67 @@
+# ============================================================================
+# route_repair.tcl : slew and hold repair on extracted wires
+# ============================================================================
+
+source flow/lib/common.tcl
+load_stage 7_route {slow fast} 1
+set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+# Routed wires detour around the SRAM fields, so some nets came out far
+# longer than placement estimated, and the slew and hold repairs before
+# routing did not see them.
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build_dir/7_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/7_route.spef
+}
+proc report_state {when} {
+  puts [format "route_repair: %s, setup WNS %.3f ns, hold WNS %.3f ns" $when \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+}
+report_state "routed"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set before [dict create]
+foreach inst [[block] getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+repair_design -slew_margin 0 -cap_margin 0
+unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+set_dont_use $dont_use_cells
+detailed_placement
+
+# Every net of a new, resized or moved cell is routed again.
+set touched [dict create]
+foreach inst [[block] getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "route_repair: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+set_routing_layers -signal $signal_layers -clock Metal2-Metal5
+detailed_route -output_drc $build_dir/reports/route_repair_drc.rpt -verbose 1
+check_antennas -report_file $build_dir/reports/antenna_repair.txt
+
+save_stage 7_repair
