@@ -33,10 +33,15 @@ foreach inst [[block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# Sign-off extracts with the rules' capacitance times 1.12 at the slow
+# corner and 0.88 at the fast one, and this session reads them nominal.
+# The margins cover the difference: 20% on slew and load, 0.1 ns on setup
+# and twice the flow's hold margin.
 global_route -start_incremental
-repair_design -slew_margin 0 -cap_margin 0
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.1
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_timing -hold -hold_margin [expr {2 * $hold_margin}] -max_buffer_percent 20
 set_dont_use $dont_use_cells
 detailed_placement
 
