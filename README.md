@@ -8,7 +8,7 @@ and a-priori LLRs with an LDPC decoder for up to 15 passes per 2,048-bit
 codeword. Two codewords are in flight while a third arrives. The block holds
 16 SRAM macros of the kit.
 
-![placed dill_det](runs/ties_place.png)
+![routed dill_det](runs/route_first.png)
 
 ## Targets and results
 
@@ -24,21 +24,30 @@ measured figure and the run that produced it. Records of the runs are in
 | line and branch coverage                 | 90% each               | 99.8%, 99.3%           | coverage, 0985e47                     |
 | mutants, all and control logic           | 26 of 30, 14 of 20     | 28 of 30, 18 of 20     | mutants, 0985e47                      |
 | placed setup slack, slow corner          | at least -0.43 ns      | +0.94 ns               | `runs/02_shared_ties`, 93d4cf0        |
+| routed setup slack, slow, sign-off RC    | at least 0             | -0.069 ns (8 endpoints) | `runs/07_first_signoff`, a5688c6     |
+| routed hold slack, slow and fast         | at least 0             | -0.220 ns, -0.124 ns   | `runs/07_first_signoff`, a5688c6      |
+| transition on core nets                  | at most 1.2 ns         | 2.99 ns, 426 pins over | `runs/07_first_signoff`, a5688c6      |
+| detailed-route violations, antennas      | none                   | 0, 0                   | `runs/06_detail_route`, a5688c6       |
+| LVS, routing, IR drop, gate simulation   | pass                   | pass                   | `runs/07_first_signoff`, a5688c6      |
+| DRC (kit deck)                           | no marker              | not finished           | open                                  |
 | starting utilization                     | 52%                    | 51.99%                 | `runs/02_shared_ties`, 93d4cf0        |
 | outline                                  | 1.6:1, long side north | 3,057.6 x 1,912.7 um   | `runs/02_shared_ties`, 93d4cf0        |
 | standard cells                           | about 32,000           | 72,936 logic, 77,178 in all | synthesis, 0985e47               |
-| routed sign-off, both modes and corners  | SIGNOFF PASS           | not reached            | open                                  |
+| routed sign-off, both modes and corners  | SIGNOFF PASS           | FAIL: slack, electrical, clocks, rtl | `runs/07_first_signoff` |
 | ECO revision                             | its own sign-off       | not started            | open                                  |
 
 ## State
 
 At this commit the specification, reference model, RTL, testbench and the
-flow through detailed placement are in place, and CI runs the tests with
-mutants, the flow through global placement, sign-off's early checks and
-the floorplan check. The block is about 2.3 times the planned cell count
-(the specification's size section gives the units and the reason). Clock
-tree, routing, GDS and the full sign-off run are open, so the design is
-not signed off.
+flow to a routed GDS are in place, and CI runs the tests with coverage,
+mutants and the locked goals, the flow through detailed placement,
+sign-off's early checks, the floorplan check and the four-state reset
+check. The first routed database went through the whole sign-off run:
+every check that finished passes except slack, electrical, clocks and
+rtl, which stand in `signoff/pending` with their figures, and DRC had not
+finished. The design is not signed off. RTL freeze is not declared yet.
+The block is about 2.3 times the planned cell count (the specification's
+size section gives the units and the reason).
 
 ## Use
 
@@ -51,9 +60,14 @@ SG13G2 kit under `$PDK_ROOT`.
 |-----------------------|-----------------------------------------------------------------------|
 | `make test`           | the test command: sign-off's lock, design, bench, coverage, mutant and goal checks and the model's self-test |
 | `make place`          | synthesis, floorplan, global placement, scan stitching, detailed placement |
+| `make final`          | clock tree, repair, global and detailed routing, fill and GDS         |
 | `make signoff-early`  | sign-off's early checks on the placed database                        |
 | `make check-floorplan`| the floorplan targets on the placed database                          |
-| `make signoff`        | the whole sign-off run (needs the routed database)                    |
+| `make own-checks`     | the project's own checks: scan shift, four-state reset, clocks and SRAM advance, floorplan, each with a run that must fail |
+| `make signoff`        | every stage to GDS, the whole sign-off run and the own checks (hours) |
+
+The block has one level and no hierarchy, so its flat timing is the
+sign-off timing itself.
 
 `.ci/run` runs the test command, the flow through global placement and its
 checks.
