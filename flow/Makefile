@@ -57,14 +57,17 @@ route: $(call after,grt)
 	  -- $(BUILD)/6_grt.odb $(COMMON) $(LIB)/detail_route.tcl \
 	  -- $(OPENROAD) $(LIB)/detail_route.tcl
 
+# Slew and hold repair on the extracted routed wires. Its detailed route
+# stops on non-orthogonal wires (DRT-1010) left on nets that the repair
+# did not change, so it is kept out of the chain until that is solved.
 repair: $(call after,route)
 	@$(STAGE) repair $(BUILD)/7_repair.odb \
 	  -- $(BUILD)/7_route.odb $(COMMON) $(LIB)/route_repair.tcl \
 	  -- $(OPENROAD) $(LIB)/route_repair.tcl
 
-final: $(call after,repair)
+final: $(call after,route)
 	@$(STAGE) final $(BUILD)/8_final.odb \
-	  -- $(BUILD)/7_repair.odb $(COMMON) $(LIB)/final.tcl \
+	  -- $(BUILD)/7_route.odb $(COMMON) $(LIB)/final.tcl \
 	  -- $(OPENROAD) $(LIB)/final.tcl
 	@$(STAGE) gds $(BUILD)/8_final.gds \
 	  -- $(BUILD)/8_final.odb $(LIB)/gds.sh \

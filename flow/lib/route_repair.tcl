@@ -28,9 +28,24 @@ report_state "routed"
 # Repair
 # ----------------------------------------------------------------------------
 
+# Each net's pins, with their cells' masters, places and orientations.
+# Repair swaps pins and removes buffers as well as adding them, so a net
+# is routed again whenever this changes.
+proc net_state {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
 set before [dict create]
-foreach inst [[block] getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+foreach net [[block] getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set before [$net getName] [net_state $net]
+  }
 }
 
 # Sign-off extracts with the rules' capacitance times 1.12 at the slow
@@ -45,24 +60,17 @@ repair_timing -hold -hold_margin [expr {2 * $hold_margin}] -max_buffer_percent 2
 set_dont_use $dont_use_cells
 detailed_placement
 
-# Every net of a new, resized or moved cell is routed again.
-set touched [dict create]
-foreach inst [[block] getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
+set touched 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net]} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  incr touched
 }
-puts "route_repair: [dict size $touched] nets routed again"
+puts "route_repair: $touched nets routed again"
 global_route -end_incremental
 
 set_routing_layers -signal $signal_layers -clock Metal2-Metal5
