@@ -17,7 +17,7 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 `05_global_route`_          global rt.  +0.046    0         -0.109    0          n/a   1,535,610
 `06_detail_route`_          final       +0.352    0         -0.180    0          0     1,535,926
 `07_route_repair`_          repair      failed    n/a       n/a       n/a        n/a   n/a
-`07_first_signoff`_         sign-off    -0.069    -0.45     -0.220    0          n/a   1,535,926
+`08_first_signoff`_         sign-off    -0.069    -0.45     -0.220    0          n/a   1,535,926
 =========================== =========== ========= ========= ========= ========== ===== =============
 
 .. _01_first_place: 01_first_place.rst
@@ -27,4 +27,4 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 .. _05_global_route: 05_global_route.rst
 .. _06_detail_route: 06_detail_route.rst
 .. _07_route_repair: 07_route_repair.rst
-.. _07_first_signoff: 07_first_signoff.rst
+.. _08_first_signoff: 08_first_signoff.rst

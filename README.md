@@ -24,16 +24,16 @@ measured figure and the run that produced it. Records of the runs are in
 | line and branch coverage                 | 90% each               | 99.8%, 99.3%           | coverage, 0985e47                     |
 | mutants, all and control logic           | 26 of 30, 14 of 20     | 28 of 30, 18 of 20     | mutants, 0985e47                      |
 | placed setup slack, slow corner          | at least -0.43 ns      | +0.94 ns               | `runs/02_shared_ties`, 93d4cf0        |
-| routed setup slack, slow, sign-off RC    | at least 0             | -0.069 ns (8 endpoints) | `runs/07_first_signoff`, a5688c6     |
-| routed hold slack, slow and fast         | at least 0             | -0.220 ns, -0.124 ns   | `runs/07_first_signoff`, a5688c6      |
-| transition on core nets                  | at most 1.2 ns         | 2.99 ns, 426 pins over | `runs/07_first_signoff`, a5688c6      |
+| routed setup slack, slow, sign-off RC    | at least 0             | -0.069 ns (8 endpoints) | `runs/08_first_signoff`, a5688c6     |
+| routed hold slack, slow and fast         | at least 0             | -0.220 ns, -0.124 ns   | `runs/08_first_signoff`, a5688c6      |
+| transition on core nets                  | at most 1.2 ns         | 2.99 ns, 426 pins over | `runs/08_first_signoff`, a5688c6      |
 | detailed-route violations, antennas      | none                   | 0, 0                   | `runs/06_detail_route`, a5688c6       |
-| LVS, routing, IR drop, gate simulation   | pass                   | pass                   | `runs/07_first_signoff`, a5688c6      |
+| LVS, routing, IR drop, gate simulation   | pass                   | pass                   | `runs/08_first_signoff`, a5688c6      |
 | DRC (kit deck)                           | no marker              | not finished           | open                                  |
 | starting utilization                     | 52%                    | 51.99%                 | `runs/02_shared_ties`, 93d4cf0        |
 | outline                                  | 1.6:1, long side north | 3,057.6 x 1,912.7 um   | `runs/02_shared_ties`, 93d4cf0        |
 | standard cells                           | about 32,000           | 72,936 logic, 77,178 in all | synthesis, 0985e47               |
-| routed sign-off, both modes and corners  | SIGNOFF PASS           | FAIL: slack, electrical, clocks, rtl | `runs/07_first_signoff` |
+| routed sign-off, both modes and corners  | SIGNOFF PASS           | FAIL: slack, electrical, clocks, rtl | `runs/08_first_signoff` |
 | ECO revision                             | its own sign-off       | not started            | open                                  |
 
 ## State
@@ -44,8 +44,10 @@ mutants and the locked goals, the flow through detailed placement,
 sign-off's early checks, the floorplan check and the four-state reset
 check. The first routed database went through the whole sign-off run:
 every check that finished passes except slack, electrical, clocks and
-rtl, which stand in `signoff/pending` with their figures, and DRC had not
-finished. The design is not signed off. RTL freeze is not declared yet.
+rtl, and the project's clock check finds six SRAM clock pins advanced by
+more than 1.25 ns. These stand in `signoff/pending` with their figures.
+DRC had not finished, and the repair of the routed wires stopped in
+detailed routing (`runs/07_route_repair`). The design is not signed off. RTL freeze is not declared yet.
 The block is about 2.3 times the planned cell count (the specification's
 size section gives the units and the reason).
 
