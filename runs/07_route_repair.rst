@@ -58,8 +58,9 @@ new cell's area as well, or run the repair before detailed routing with
 extracted global-route wires scaled by 1.12. The tree builder needs the
 SRAM stacks as obstacles when it clusters sinks.
 
-The same sign-off run found the DRC deck's well rule broken 1,083 times
+The same sign-off run found the DRC deck's well rule broken 163 times
 (NW.b1, 1.68 um of PWell where 1.8 um is required) along the inner edges
 of the east field's SRAMs, which are mirrored and so bring their NWell to
-the 1.92 um keep-out band. The west field, unmirrored, is clean. LVS,
+the 1.92 um keep-out band. The west field, unmirrored, is clean. One pSD.k marker (a pSD area under
+0.25 um2) lies at the east core edge beside ``u_engine3.u_alpha_ram``. LVS,
 routing, antenna, grid, IR drop, gatesim and equivalence passed.
