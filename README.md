@@ -29,7 +29,7 @@ measured figure and the run that produced it. Records of the runs are in
 | transition on core nets                  | at most 1.2 ns         | 2.99 ns, 426 pins over | `runs/08_first_signoff`, a5688c6      |
 | detailed-route violations, antennas      | none                   | 0, 0                   | `runs/06_detail_route`, a5688c6       |
 | LVS, routing, IR drop, gate simulation   | pass                   | pass                   | `runs/08_first_signoff`, a5688c6      |
-| DRC (kit deck)                           | no marker              | 1,083 NW.b1 markers, east field | `runs/07_route_repair`, a5688c6 |
+| DRC (kit deck)                           | no marker              | 164 markers: 163 NW.b1 at the east field, 1 pSD.k | `runs/08_first_signoff`, a5688c6 |
 | starting utilization                     | 52%                    | 51.99%                 | `runs/02_shared_ties`, 93d4cf0        |
 | outline                                  | 1.6:1, long side north | 3,057.6 x 1,912.7 um   | `runs/02_shared_ties`, 93d4cf0        |
 | standard cells                           | about 32,000           | 72,936 logic, 77,178 in all | synthesis, 0985e47               |
@@ -45,8 +45,8 @@ sign-off's early checks, the floorplan check and the four-state reset
 check. The first routed database went through the whole sign-off run:
 every check that finished passes except slack, electrical, clocks and
 rtl, and the project's clock check finds six SRAM clock pins advanced by
-more than 1.25 ns. DRC finds 1,083 NW.b1 markers where the mirrored east-field SRAMs bring
-their NWell to the keep-out edge. These stand in `signoff/pending` with
+more than 1.25 ns. DRC finds 163 NW.b1 markers where the mirrored east-field SRAMs bring
+their NWell to the keep-out edge, and one pSD.k marker. These stand in `signoff/pending` with
 their figures, and the repair of the routed wires stopped in
 detailed routing (`runs/07_route_repair`). The design is not signed off. RTL freeze is not declared yet.
 The block is about 2.3 times the planned cell count (the specification's
