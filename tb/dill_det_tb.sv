@@ -19,6 +19,7 @@ module dill_det_tb;
   localparam int LATENCY     = 16;
   localparam int FLAG_DELAY  = 40;
   localparam int ERROR_LIMIT = 40;
+  localparam int TWIN_PASSES = 4;
 
   localparam int OPCODE_FRAME       = 0;
   localparam int OPCODE_PASSES      = 1;
@@ -200,6 +201,10 @@ module dill_det_tb;
   int          cw_samples   [INSTANCES];
   int          cw_streams   [INSTANCES];
   longint      cw_start     [INSTANCES][16];
+  bit          cw_twin      [INSTANCES];
+  logic [47:0] twin_beat    [TWIN_PASSES * BEATS];
+  bit          twin_seen    [TWIN_PASSES * BEATS];
+  int          twin_compared;
   int          expected [$];
   int          busy_drops;
   int          words_taken;
@@ -600,6 +605,7 @@ module dill_det_tb;
     cw_window[id]  = int'(settings.window);
     cw_samples[id] = 0;
     cw_streams[id] = 0;
+    cw_twin[id]    = 1'b0;
     cw_fate[id]    = RECEIVING;
     if (source >= 0 && word_segment[source] >= 0 && seg_frame[word_segment[source]] == source) begin
       int c = word_segment[source];
@@ -811,6 +817,23 @@ module dill_det_tb;
       end
     end
 
+    // twins of one codeword give the same beats as the first of them to leave
+    if (id >= 0 && cw_twin[id] && stream_pass < TWIN_PASSES) begin
+      int position = BEATS * stream_pass + stream_beat;
+      if (!twin_seen[position]) begin
+        twin_seen[position] = 1'b1;
+        twin_beat[position] = ext_llr;
+      end else begin
+        twin_compared++;
+        if (ext_llr !== twin_beat[position]) begin
+          stream_errors++;
+          if (stream_errors <= 2)
+            fail($sformatf("codeword %0d pass %0d beat %0d: ext_llr %012h, its twin gave %012h",
+                           id, stream_pass + 1, stream_beat, ext_llr, twin_beat[position]));
+        end
+      end
+    end
+
     stream_beat++;
     if (stream_beat == BEATS) begin
       stream_open = 1'b0;
@@ -962,15 +985,62 @@ module dill_det_tb;
   // Test: window lengths and rejected windows
   // ==========================================================================
 
+  // a segment run with its own settings but window W, set just before its frame start
+  function automatic void push_segment_window(input int c, input int window);
+    push_settings(seg_entry[c]);
+    for (int i = seg_first[c]; i < seg_first[c] + seg_words[c]; i++) begin
+      if (i == seg_frame[c])
+        push_control(OPCODE_WINDOW, window);
+      push_word(file_word[i], i);
+    end
+  endfunction
+
   task automatic test_windows();
     load_case();
-    time_limit_us = 400;
+    time_limit_us = 700;
     start_run();
     push_control(OPCODE_WINDOW, 15);
     push_control(OPCODE_WINDOW, 97);
     for (int c = 0; c < segment_count; c++)
       push_segment(c);
     wait_done();
+    twin_slots(22);
+  endtask
+
+  // One codeword is sent three times while the decoder holds ext_ready low. None of them can
+  // finish its P = 2 passes, so they hold all three metric slots and must give equal beats.
+  // At W = 22 one of the slots has a backward metric word used in the cycle it arrives.
+  task automatic twin_slots(input int window);
+    int first;
+    int segment = -1;
+    for (int c = 0; c < segment_count; c++)
+      if (segment < 0 && seg_passes[c] == 2)
+        segment = c;
+    if (segment < 0)
+      finish_fail($sformatf("case %s has no codeword of P = 2", case_name));
+    for (int k = 0; k < TWIN_PASSES * BEATS; k++)
+      twin_seen[k] = 1'b0;
+    twin_compared = 0;
+
+    decoder.ready_hold = 1'b1;
+    first = instance_count;
+    for (int n = 0; n < 3; n++)
+      push_segment_window(segment, window);
+    wait_words();
+    if (instance_count != first + 3)
+      fail($sformatf("%0d frame starts taken for three twins", instance_count - first));
+    for (int id = first; id < instance_count; id++)
+      cw_twin[id] = 1'b1;
+    wait_cycles(200);
+    decoder.ready_hold = 1'b0;
+    wait_done();
+
+    for (int id = first; id < first + 3; id++)
+      if (cw_fate[id] != DONE || cw_window[id] != window || cw_passes[id] != 2)
+        fail($sformatf("twin codeword %0d: fate %0d, W %0d, P %0d", id, cw_fate[id], cw_window[id], cw_passes[id]));
+    if (twin_compared != 2 * 2 * BEATS)
+      fail($sformatf("%0d twin beats compared, expected %0d", twin_compared, 2 * 2 * BEATS));
+    note($sformatf("three twins at W = %0d, %0d beats compared", window, twin_compared));
   endtask
 
   // ==========================================================================
