@@ -45,7 +45,9 @@ simulation in total).
                          that holds two codewords and fails on a third stream;
                          prints ``pass_cycles`` and ``throughput_mbps`` (S1, R7)
    ``test=windows``      W = 16, 64 and 96 with exact pass lengths, W = 15 and 97
-                         and other bad words rejected (R1, R3)
+                         and other bad words rejected, and one codeword sent three
+                         times at W = 22 while the decoder holds, so that it runs
+                         in every metric slot with equal beats (R1, R3)
    ``test=channels``     two codewords with different settings, interleaved, in
                          both orders (R2)
    ``test=fifo``         clock stops that bring the FIFO within two words of
@@ -74,16 +76,17 @@ simulation in total).
 =======================
 
 The figures below are from ``signoff run --only
-lock,design,bench,coverage,mutants`` at the commit that adds this document.
+lock,design,bench,coverage,mutants`` on the frozen RTL (run
+``09_frozen_netlist``).
 
 .. table:: Coverage and mutants
 
    ==========================  ==================  ==========
    Figure                      Result              Bar
    ==========================  ==================  ==========
-   lines                       1,205 of 1,207      90%
+   lines                       1,207 of 1,209      90%
    branches                    458 of 461          90%
-   mutants, all modules        28 of 30            26 of 30
+   mutants, all modules        29 of 30            26 of 30
    mutants, control logic      18 of 20            14 of 20
    ==========================  ==================  ==========
 
@@ -94,17 +97,23 @@ sequencer's branch for two streams waiting on an idle exchange, and the
 ``test_mode`` bypass of the reset synchronizer, which the testbench holds
 at 0.
 
-The four surviving mutants change no output in any run, and none was
-proved equivalent by sign-off within its time limit. Each is listed with
-the reason no test can see it.
+A stream buffer passes a word on in the cycle it arrives when it holds
+none. Only the backward metric buffer does so, once a pass, and only at
+some window lengths in some metric slots (W = 22 in slot 0 is one). No case
+of ``tests/cases`` used such a window, so the mutant that breaks this
+bypass survived until the W = 22 part of ``test=windows`` was added. That
+part compares the three copies with each other, not with the model, because
+no generated case has W = 22.
+
+The three surviving mutants change no output in any run, and none of them
+was proved equivalent by sign-off within its time limit. Each is listed
+with the reason the runs do not see it.
 
 .. table:: Surviving mutants
 
    =====  ==============================================  ==================================================
    Draw   Mutant                                          Why no port shows it
    =====  ==============================================  ==================================================
-   5      ``metric_unit.sv``: held metric bit 0 stuck     the held value is reloaded before it is read
-          at 0
    12     ``window_walker.sv``: backward ``last`` stuck   the walker leaves the window anyway, because its
           at 0                                            entry enable drops at the final step
    97     ``extrinsic_unit.sv``: lane-0 compare stuck     it changes only lane data whose write-mask bits
@@ -121,5 +130,11 @@ The following were found and are not covered by a test:
 - No case drives a state metric into its 8-bit clamp. The spread between
   states stays below 127 two steps after a recursion starts, so only the
   model's self-test and the engine's unit checks reach the clamp.
-- The metric unit's skid path (above) has no test.
-- Gate-level simulation of the final netlist has not been run.
+- The metric unit's skid path (above) has no test. It needs three metric
+  words within a few cycles, which happens only at the end of a quarter in
+  metric slot 1 with samples arriving every cycle. Trial runs of the workload
+  case with one- and two-word clock stops before each quarter end, which are
+  not kept in the testbench, left the queue head waiting at most 3 cycles,
+  and the skid entry was never used.
+- The W = 22 part of ``test=windows`` is a relative check. An error common
+  to all three metric slots at that window length would pass it.
