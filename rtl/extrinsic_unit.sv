@@ -21,7 +21,7 @@ module extrinsic_unit (
 );
 
   logic              sum_valid;
-  logic signed [9:0] sum [0:7];
+  logic [7:0][9:0]   sum;
   logic [8:0]        sum_step;
   logic              sum_last;
 

@@ -64,7 +64,7 @@ module llr_exchange (
   logic         out_free;
   logic         out_free_possible;
   logic [47:0]  out_beat;
-  logic [23:0]  ext_buffer     [2][2][4];
+  logic [1:0][1:0][3:0][23:0] ext_buffer;
 
   // a-priori side
   logic         in_valid;
@@ -183,8 +183,7 @@ module llr_exchange (
   // block buffers, lane k of word 2b+h of bank e at ext_buffer[b][h][e]
   for (genvar b = 0; b < 2; b++) begin : g_ext_buffer
     for (genvar h = 0; h < 2; h++) begin : g_half
-      logic        gclk;
-      logic [23:0] words [4];
+      logic gclk;
 
       clock_gate u_gate (
         .clk         (clk),
@@ -196,12 +195,10 @@ module llr_exchange (
       always_ff @(posedge gclk) begin
         for (int e = 0; e < 4; e++) begin
           for (int k = 0; k < 4; k++) begin
-            words[e][6 * k +: 6] <= llr_dout[32 * e + 8 * k +: 6];
+            ext_buffer[b][h][e][6 * k +: 6] <= llr_dout[32 * e + 8 * k +: 6];
           end
         end
       end
-
-      assign ext_buffer[b][h] = words;
     end
   end
 

@@ -70,7 +70,7 @@ module metric_unit (
   step_tag_t          pair_tag;
 
   logic               product_valid;
-  logic signed [18:0] product [8];
+  logic [7:0][18:0]   product;
   step_tag_t          product_tag;
 
   logic               metric_valid;
@@ -187,7 +187,7 @@ module metric_unit (
     for (int w = 0; w < 4; w++) begin
       logic signed [19:0] z;
       logic [7:0]         high;
-      z    = 20'(product[2*w]) + 20'(product[2*w+1]);
+      z    = 20'(signed'(product[2*w])) + 20'(signed'(product[2*w+1]));
       high = z[19:12];
       if (high[7:4] == {4{high[4]}}) begin
         metric_next[5*w +: 5] = high[4:0];

@@ -31,7 +31,7 @@ module sample_fifo (
   logic [3:0]  rd_gray_sync;
   logic        full;
   logic        wr_take;
-  logic [21:0] entry [8];
+  logic [7:0][21:0] entry;
 
   logic [3:0]  rd_bin;
   logic [3:0]  rd_gray;
