@@ -151,7 +151,7 @@ foreach inst [macro_insts] {
   set pin_south [expr {[$inst getOrient] in {R0 MY}}]
   set need_south [dbu [expr {$pin_south ? $pin_keepout : $edge_keepout}]]
   set need_north [dbu [expr {$pin_south ? $edge_keepout : $pin_keepout}]]
-  set need_side [dbu $edge_keepout]
+  set need_side [dbu $side_keepout]
   set covered 0
   foreach blockage $hard {
     if {[$blockage xMin] <= [$box xMin] - $need_side && [$blockage xMax] >= [$box xMax] + $need_side &&

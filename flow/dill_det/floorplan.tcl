@@ -120,14 +120,14 @@ foreach {engine side half} {0 west north 1 west south 2 east north 3 east south}
 }
 
 # No rows under the macros or in the slivers beside them.
-cut_rows -halo_width_x $edge_keepout -halo_width_y $edge_keepout -row_min_width 20
+cut_rows -halo_width_x $side_keepout -halo_width_y $edge_keepout -row_min_width 20
 
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
 
 # A hard band along every macro edge keeps cells off the Metal2 pin
-# escape and off the SRAM's boundary; the pin edge gets the wider band.
+# escape and off the SRAM's boundary. The pin edge gets the wider band.
 foreach inst [macro_insts] {
   set box [$inst getBBox]
   set llx [microns [$box xMin]]
@@ -136,8 +136,8 @@ foreach inst [macro_insts] {
   set ury [microns [$box yMax]]
   set south [expr {[$inst getOrient] in {R0 MY} ? $pin_keepout : $edge_keepout}]
   set north [expr {[$inst getOrient] in {MX R180} ? $pin_keepout : $edge_keepout}]
-  create_blockage -region [list [expr {$llx - $edge_keepout}] [expr {$lly - $south}] \
-    [expr {$urx + $edge_keepout}] [expr {$ury + $north}]]
+  create_blockage -region [list [expr {$llx - $side_keepout}] [expr {$lly - $south}] \
+    [expr {$urx + $side_keepout}] [expr {$ury + $north}]]
 }
 
 # The corridor beside the fields holds no cells. A cell there can reach
@@ -150,9 +150,9 @@ set east_end $core_urx
 foreach inst [macro_insts] {
   set box [$inst getBBox]
   if {[microns [$box xMin]] < ($core_llx + $core_urx) / 2.0} {
-    set west_end [expr {max($west_end, [microns [$box xMax]] + $edge_keepout)}]
+    set west_end [expr {max($west_end, [microns [$box xMax]] + $side_keepout)}]
   } else {
-    set east_end [expr {min($east_end, [microns [$box xMin]] - $edge_keepout)}]
+    set east_end [expr {min($east_end, [microns [$box xMin]] - $side_keepout)}]
   }
 }
 create_blockage -region [list $core_llx $corridor_low $west_end $corridor_high]

@@ -79,6 +79,9 @@ set back_gap      0.0
 set channel_min   80.0
 set pin_keepout   4.2
 set edge_keepout  1.92
+# At 1.92 um beside a mirrored SRAM, the kit's deck found 1.68 um of PWell
+# between the cells' NWell and the SRAM's, against 1.8 um (NW.b1).
+set side_keepout  2.40
 set site          CoreSite
 set row_height    3.78
 set macro_grid_x  3.36
@@ -115,3 +118,12 @@ set place_density 0.62
 # Hold repair keeps this much beyond the 0.04 ns hold uncertainty, so that
 # the ECO revision's 0.06 ns reopens few paths.
 set hold_margin   0.03
+
+# Sign-off reads the slow corner at maximum RC (1.12 times the rules'
+# capacitance). On the first routed run its setup slack was 0.42 ns below
+# the flow's nominal figure, and its slews were up to 2.5 times those the
+# flow had repaired on estimated wires. Repairs before detailed routing
+# keep these margins. Detailed routing moved hold slack by up to 0.07 ns.
+set setup_margin  0.25
+set slew_margin   20
+set route_hold_allowance 0.07
