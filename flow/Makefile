@@ -57,17 +57,22 @@ route: $(call after,grt)
 	  -- $(BUILD)/6_grt.odb $(COMMON) $(LIB)/detail_route.tcl \
 	  -- $(OPENROAD) $(LIB)/detail_route.tcl
 
-# Slew and hold repair on the extracted routed wires. Its detailed route
-# stops on non-orthogonal wires (DRT-1010) left on nets that the repair
-# did not change, so it is kept out of the chain until that is solved.
+# Slew, setup and hold repair on the routed wires, read as sign-off
+# extracts them: sign-off's parasitics check runs on 7_route alone and
+# leaves its SPEF files for the repair session.
+PARASITICS := $(BUILD)/route_spef
+
 repair: $(call after,route)
-	@$(STAGE) repair $(BUILD)/7_repair.odb \
-	  -- $(BUILD)/7_route.odb $(COMMON) $(LIB)/route_repair.tcl \
+	@$(STAGE) parasitics $(PARASITICS)/slow_1p08V_125C.spef \
+	  -- $(BUILD)/7_route.odb signoff/dill_det.toml signoff/dill_det.limits.toml $(LIB)/route_parasitics.sh \
+	  -- $(LIB)/route_parasitics.sh 7_route $(PARASITICS)
+	@REPAIR_SPEF_DIR=$(PARASITICS) $(STAGE) repair $(BUILD)/7_repair.odb \
+	  -- $(BUILD)/7_route.odb $(PARASITICS)/slow_1p08V_125C.spef $(COMMON) $(LIB)/route_repair.tcl \
 	  -- $(OPENROAD) $(LIB)/route_repair.tcl
 
-final: $(call after,route)
+final: $(call after,repair)
 	@$(STAGE) final $(BUILD)/8_final.odb \
-	  -- $(BUILD)/7_route.odb $(COMMON) $(LIB)/final.tcl \
+	  -- $(BUILD)/7_repair.odb $(COMMON) $(LIB)/final.tcl \
 	  -- $(OPENROAD) $(LIB)/final.tcl
 	@$(STAGE) gds $(BUILD)/8_final.gds \
 	  -- $(BUILD)/8_final.odb $(LIB)/gds.sh \

@@ -46,7 +46,7 @@ foreach inst [macro_insts] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_cell \
   -sink_clustering_enable -sink_clustering_size $leaf_cluster \
   -sink_clustering_max_diameter 60 -distance_between_buffers $buffer_distance \
-  -apply_ndr none
+  -obstruction_aware -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
@@ -165,6 +165,56 @@ foreach {inst net} $choices {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Branch trim
+# ----------------------------------------------------------------------------
+
+# The branch buffer and its wire take 0.2 to 0.6 ns, depending on the
+# distance to the chosen net, so an SRAM whose advance falls outside this
+# window is moved to the net whose arrival, plus the branch delay just
+# measured, comes nearest the target. The flow's own clock check allows
+# 0.75 to 1.25 ns on the extracted route.
+set trim_window {0.85 1.15}
+set branch_net [dict create {*}$choices]
+for {set round 1} {$round <= 2} {incr round} {
+  sta::find_timing -full_update
+  set moves {}
+  dict for {inst net} $branch_net {
+    set pin_time [pin_arrival [get_pins [$inst getName]/A_CLK]]
+    set advance [expr {$register_latency - $pin_time}]
+    if {$advance >= [lindex $trim_window 0] && $advance <= [lindex $trim_window 1]} continue
+    set buffer [[net_driver [[$inst findITerm A_CLK] getNet]] getInst]
+    set wanted [expr {$register_latency - $sram_advance - ($pin_time - [dict get $arrivals $net])}]
+    set bbox [$buffer getBBox]
+    set best ""
+    set best_cost 1e30
+    foreach candidate $candidates {
+      if {$candidate eq $net || [dict get $loads $candidate] >= 8} continue
+      set dbox [[[net_driver $candidate] getInst] getBBox]
+      set distance [microns [expr {abs([$dbox xMin] - [$bbox xMin]) + abs([$dbox yMin] - [$bbox yMin])}]]
+      set cost [expr {abs([dict get $arrivals $candidate] - $wanted) * 3000.0 + $distance}]
+      if {$cost < $best_cost} {
+        set best $candidate
+        set best_cost $cost
+      }
+    }
+    if {$best ne ""} {
+      lappend moves $inst $buffer $net $best $advance
+    }
+  }
+  if {![llength $moves]} break
+  foreach {inst buffer net best advance} $moves {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $best
+    dict incr loads $net -1
+    dict incr loads $best
+    dict set branch_net $inst $best
+    puts [format "clock: trim %d, %-40s advance %.3f ns, moved to %s" $round [$inst getName] $advance [$best getName]]
+  }
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Report

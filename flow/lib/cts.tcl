@@ -27,8 +27,8 @@ puts [format "cts: before repair, setup WNS %.3f ns, hold WNS %.3f ns" \
 # Repair at both corners
 # ----------------------------------------------------------------------------
 
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Hold repair may use the delay cells that synthesis leaves alone. The
 # margin of 0.03 ns comes on top of the 0.04 ns hold uncertainty.
