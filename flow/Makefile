@@ -58,16 +58,23 @@ route: $(call after,grt)
 	  -- $(OPENROAD) $(LIB)/detail_route.tcl
 
 # Slew, setup and hold repair on the routed wires, read as sign-off
-# extracts them: sign-off's parasitics check runs on 7_route alone and
-# leaves its SPEF files for the repair session.
-PARASITICS := $(BUILD)/route_spef
-
+# extracts them: sign-off's parasitics check runs on the routed database
+# alone and leaves its SPEF files for the repair session. A second round
+# mends what the first left on the wires that it added.
 repair: $(call after,route)
-	@$(STAGE) parasitics $(PARASITICS)/slow_1p08V_125C.spef \
+	@$(STAGE) parasitics_1 $(BUILD)/route_spef_1/slow_1p08V_125C.spef \
 	  -- $(BUILD)/7_route.odb signoff/dill_det.toml signoff/dill_det.limits.toml $(LIB)/route_parasitics.sh \
-	  -- $(LIB)/route_parasitics.sh 7_route $(PARASITICS)
-	@REPAIR_SPEF_DIR=$(PARASITICS) $(STAGE) repair $(BUILD)/7_repair.odb \
-	  -- $(BUILD)/7_route.odb $(PARASITICS)/slow_1p08V_125C.spef $(COMMON) $(LIB)/route_repair.tcl \
+	  -- $(LIB)/route_parasitics.sh 7_route $(BUILD)/route_spef_1
+	@REPAIR_START=7_route REPAIR_RESULT=7_repair_1 REPAIR_SPEF_DIR=$(BUILD)/route_spef_1 \
+	  $(STAGE) repair_1 $(BUILD)/7_repair_1.odb \
+	  -- $(BUILD)/7_route.odb $(BUILD)/route_spef_1/slow_1p08V_125C.spef $(COMMON) $(LIB)/scan.tcl $(LIB)/route_repair.tcl \
+	  -- $(OPENROAD) $(LIB)/route_repair.tcl
+	@$(STAGE) parasitics_2 $(BUILD)/route_spef_2/slow_1p08V_125C.spef \
+	  -- $(BUILD)/7_repair_1.odb signoff/dill_det.toml signoff/dill_det.limits.toml $(LIB)/route_parasitics.sh \
+	  -- $(LIB)/route_parasitics.sh 7_repair_1 $(BUILD)/route_spef_2
+	@REPAIR_START=7_repair_1 REPAIR_RESULT=7_repair REPAIR_SPEF_DIR=$(BUILD)/route_spef_2 \
+	  $(STAGE) repair $(BUILD)/7_repair.odb \
+	  -- $(BUILD)/7_repair_1.odb $(BUILD)/route_spef_2/slow_1p08V_125C.spef $(COMMON) $(LIB)/scan.tcl $(LIB)/route_repair.tcl \
 	  -- $(OPENROAD) $(LIB)/route_repair.tcl
 
 final: $(call after,repair)

@@ -101,18 +101,22 @@ proc report_slack {when} {
 estimate_parasitics -global_routing
 report_slack "routed wires"
 
-# Long nets that detour around the SRAM stacks are buffered on their
-# routed length, and hold is repaired with the allowance for detailed
-# routing on top of the flow's margin.
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
-repair_timing -hold -hold_margin [expr {$hold_margin + $route_hold_allowance}] -max_buffer_percent 20
-set_dont_use $dont_use_cells
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
-estimate_parasitics -global_routing
-report_slack "after repair"
+# Repair on the routed wires only where they broke timing. Slew is left to
+# the repair stage on extracted wires: repair_design on global-routing
+# parasitics legalized after every move and took a minute for every 20
+# buffers at this size.
+if {[sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0} {
+  global_route -start_incremental
+  if {[sta::worst_slack_cmd max] < 0.0} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
+  repair_timing -hold -hold_margin [expr {$hold_margin + $route_hold_allowance}] -max_buffer_percent 20
+  set_dont_use $dont_use_cells
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
+  report_slack "after repair"
+}
 
 save_stage 6_grt

@@ -3,10 +3,13 @@
 # ============================================================================
 
 source flow/lib/common.tcl
-set start [expr {[info exists ::env(REPAIR_START)] ? $::env(REPAIR_START) : "7_route"}]
+source flow/lib/scan.tcl
+set start    $::env(REPAIR_START)
+set result   $::env(REPAIR_RESULT)
 set spef_dir $::env(REPAIR_SPEF_DIR)
 load_stage $start {slow fast} 1
 set_dont_use $dont_use_cells
+set antenna_cell sg13g2_antennanp
 
 # ----------------------------------------------------------------------------
 # Sign-off parasitics
@@ -24,6 +27,13 @@ proc report_state {when} {
 }
 report_state "routed"
 report_check_types -max_slew -max_capacitance -violators -format end
+
+# Nets that the repair adds or changes have no extracted wires. They are
+# estimated with 1.3 times the platform's wire resistance and capacitance,
+# which covers sign-off's maximum RC (1.12) and the detours around the SRAM
+# stacks. With the platform's figures the first repair chose sg13g2_buf_1
+# for 460 um runs to SRAM pins and left them at 2.1 ns.
+set_wire_rc -signal -resistance [expr {1.3 * 2.07259e-3}] -capacitance [expr {1.3 * 1.73072e-4}]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -55,10 +65,77 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# ----------------------------------------------------------------------------
+# SRAM pin buffers
+# ----------------------------------------------------------------------------
+
+# SRAM inputs allow 0.6 ns of transition at the slow corner and outputs
+# 64 fF. Synthesis drives the four LLR banks' port B from shared
+# registers, and some capture registers sit 250 um from their SRAM, so the
+# repair reached neither limit on such nets. Every SRAM pin that misses a
+# limit on the extracted wires gets a buffer of its own beside it, and the
+# long wire is repaired behind the buffer. Cells within this distance of
+# an input pin (its diode) stay on the pin's side.
+set pin_reach 20.0
+with_output_to_variable checks {report_check_types -max_slew -max_capacitance -violators}
+set missed [dict create]
+foreach line [split $checks "\n"] {
+  if {[regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+    set inst [[block] findInst $inst_name]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      dict set missed $inst_name/$pin_name 1
+    }
+  }
+}
+
+set pin_buffers 0
+proc centre {box} {
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+global_route -start_incremental
+foreach inst [macro_insts] {
+  foreach iterm [$inst getITerms] {
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $missed $pin_name]} continue
+    set net [$iterm getNet]
+    lassign [centre [$iterm getBBox]] pin_x pin_y
+    set loads {}
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins $pin_name]
+      foreach other [$net getITerms] {
+        if {$other eq $iterm || [$other isOutputSignal]} continue
+        lassign [centre [[$other getInst] getBBox]] x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) <= $pin_reach} {
+          lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+        }
+      }
+    } else {
+      foreach other [$net getITerms] {
+        if {$other ne $iterm} {
+          lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+        }
+      }
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list $pin_x $pin_y] \
+      -buffer_name "sram_pin_buffer_$pin_buffers" -net_name "sram_pin_net_$pin_buffers"
+    incr pin_buffers
+  }
+}
+puts "route_repair: $pin_buffers SRAM pin buffers"
+
+# ----------------------------------------------------------------------------
+# Slew, setup and hold
+# ----------------------------------------------------------------------------
+
 # Small margins remain for the wires that the repair itself adds, which
 # are read as estimates.
-global_route -start_incremental
+# The weakest buffer is kept out of the slew repair. On the first repair
+# 45 of its long-wire buffers were sg13g2_buf_1, and the worst of them
+# reached 2.3 ns on the extracted wires.
+set_dont_use sg13g2_buf_1
 repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use sg13g2_buf_1
 repair_timing -setup -setup_margin 0.05
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
@@ -98,11 +175,10 @@ report_state "repaired, estimated wires"
 set_routing_layers -signal $signal_layers -clock Metal2-Metal5
 detailed_route -output_drc $build_dir/reports/route_repair_drc.rpt -verbose 1
 
-set antenna_cell sg13g2_antennanp
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   repair_antennas $antenna_cell -ratio_margin 30
   detailed_route -output_drc $build_dir/reports/route_repair_drc.rpt -verbose 1
 }
 check_antennas -report_file $build_dir/reports/antenna_repair.txt
 
-save_stage 7_repair
+save_stage $result
