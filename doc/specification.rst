@@ -174,25 +174,28 @@ and are replaced by the synthesis figures in the run records.
 3.2 Size
 --------
 
-The first synthesis gave the counts below, with scan flip-flops and the
-synthesis buffers (run ``place_first``). The block comes out at about 2.4
-times the planned 32,000 cells. Flip-flops take half of the cell area,
+The frozen netlist gave the counts below, with scan flip-flops and the
+synthesis buffers (run ``10_frozen_netlist``). The block comes out at about
+2.4 times the planned 32,000 cells. Flip-flops take half of the cell area,
 mostly in the engines' metric stream buffers and pipeline registers and in
 the metric unit's product registers.
 
-.. table:: Cells at the first synthesis
+.. table:: Cells of the frozen netlist
 
-   ==================  ======  =====  ======
-   Unit                Cells   Flops  Plan
-   ==================  ======  =====  ======
-   ``engine``, each    15,600  2,000  6,200
-   ``metric_unit``     7,820   499    3,600
-   ``llr_exchange``    2,800   1,046  2,000
-   ``pass_sequencer``  1,546   494    600
-   ``sample_fifo``     1,525   252    700
-   ``control``         1,153   278    700
-   total               77,557  10,747 32,000
-   ==================  ======  =====  ======
+   ==================  ======  ======  ======
+   Unit                Cells   Flops   Plan
+   ==================  ======  ======  ======
+   ``engine``, each    15,470  2,000   6,200
+   ``metric_unit``     7,789   499     3,600
+   ``llr_exchange``    2,823   1,046   2,000
+   ``pass_sequencer``  1,533   494     600
+   ``sample_fifo``     1,525   252     700
+   ``control``         1,140   278     700
+   total               76,992  10,747  32,000
+   ==================  ======  ======  ======
+
+The engine figure is the mean of the four (15,425 to 15,519). The total
+holds the 16 macros, ties and the top's glue.
 
 The engines keep three recursions. The two-recursion fallback would seed
 the backward recursion at every window boundary from the previous pass,
@@ -302,11 +305,26 @@ repair, plus the macros fill 52% of it:
 ``core area = (cell area + macro area) / 0.52``,
 ``core height = sqrt(core area / 1.6)``, ``core width = 1.6 x core height``
 
+The heights are rounded down to whole rows of 3.78 um, and the die width to
+the macro grid of 3.36 um. The core is 10.08 um inside the die at east and
+west and 11.34 um at north and south.
+
 The 16 macros take 1.733 mm2 (eight ``cm_ram`` of 784.48 x 118.78 um, four
 ``llr_ram`` of 685.49 x 219.77 um, four ``alpha_ram`` of 702.83 x 136.97
-um). The first synthesis gave 1.306 mm2 of cells after scan, so the core
-is about 3,044 x 1,894 um (run ``place_first``). The outline is fixed at
-RTL freeze from the frozen netlist.
+um). The frozen netlist (section 3.2) gives 1.248 mm2 of cells after scan
+insertion, which sets the outline in the table below (run
+``10_frozen_netlist``).
+
+=================  ============  ============  ===============
+Outline            Width (um)    Height (um)   Area (um2)
+=================  ============  ============  ===============
+Die                3,057.60      1,912.68      5,848,210
+Core               3,037.44      1,890.00      5,740,762
+=================  ============  ============  ===============
+
+The core area from the formula is 5,733,427 um2. Rounding the height down
+to 500 rows and the die width to the grid leaves a starting utilization of
+51.9%.
 
 5.2 Macro fields
 ----------------

@@ -77,7 +77,7 @@ simulation in total).
 
 The figures below are from ``signoff run --only
 lock,design,bench,coverage,mutants`` on the frozen RTL (run
-``09_frozen_netlist``).
+``10_frozen_netlist``).
 
 .. table:: Coverage and mutants
 

@@ -64,3 +64,5 @@ of the east field's SRAMs, which are mirrored and so bring their NWell to
 the 1.92 um keep-out band. The west field, unmirrored, is clean. One pSD.k marker (a pSD area under
 0.25 um2) lies at the east core edge beside ``u_engine3.u_alpha_ram``. LVS,
 routing, antenna, grid, IR drop, gatesim and equivalence passed.
+
+The stage was reworked later and entered the make chain (record 09).

@@ -18,6 +18,8 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 `06_detail_route`_          final       +0.352    0         -0.180    0          0     1,535,926
 `07_route_repair`_          repair      failed    n/a       n/a       n/a        n/a   n/a
 `08_first_signoff`_         sign-off    -0.069    -0.45     -0.220    0          n/a   1,535,926
+`09_repair_rounds`_         repair      +0.274    0         +0.031    n/a        0     n/a
+`10_frozen_netlist`_        sign-off    +0.243    0         +0.032    0          0     1,555,560
 =========================== =========== ========= ========= ========= ========== ===== =============
 
 .. _01_first_place: 01_first_place.rst
@@ -28,3 +30,5 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 .. _06_detail_route: 06_detail_route.rst
 .. _07_route_repair: 07_route_repair.rst
 .. _08_first_signoff: 08_first_signoff.rst
+.. _09_repair_rounds: 09_repair_rounds.rst
+.. _10_frozen_netlist: 10_frozen_netlist.rst
