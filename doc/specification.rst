@@ -142,6 +142,33 @@ interface document, section 4.4), and the a-priori stream returns in the
 same order. Pass ``n + 1`` of the codeword uses the returned LLRs as
 ``L``. After P passes the codeword is done.
 
+2.7 State metric range
+----------------------
+
+Every bit turns the phase by a quarter, so the states of a step form two
+classes, {0, 2} and {1, 3}, and every branch leads from one class into the
+other. The two metrics of a class are maxima over the same two
+predecessors. In the forward recursion
+
+``A'(0) = max[ A(3) + m(0) + L, A(1) + m(1) ]``
+
+``A'(2) = max[ A(1) + m(2) + L, A(3) + m(3) ]``
+
+Comparing the terms that share a predecessor gives
+
+``A'(2) - A'(0) <= max[ m(2) + L - m(1), m(3) - m(0) - L ] <= 63``
+
+``A'(0) - A'(2) <= max[ m(0) + L - m(3), m(1) - m(2) - L ] <= 63``
+
+with ``m`` from -16 to 15 and ``L`` from -32 to 31. The backward
+recursion gives the same bound for ``B(2) - B(0)``. The bound holds for any
+metrics going into a step, so the metric of state 2 always lies within -63
+to 63 and never reaches the ``sat8`` limits.
+
+States 1 and 3 lie in the other class from state 0. The recursions never
+compare the two classes, so no bound below the clamp holds for them, and
+``sat8`` acts on them in normal operation.
+
 3. Architecture
 ===============
 

@@ -21,10 +21,10 @@ full-length forward-backward recursion.
 
 The testbench (``tb/dill_det_tb.sv`` with ``tb/decoder_model.sv``) was
 written from the interface document and drives and observes the ports
-only. Every run checks each extrinsic beat against the case, the framing
-flags, the hold of a waiting beat, the order and count of codewords, the
-status flags against the bench's own model of the control-word rules, and
-the length of every pass (``status_pass`` high for exactly 512 + W + 16
+only, as sign-off requires of a bench. Every run checks each extrinsic beat
+against the case, the framing flags, the hold of a waiting beat, the order
+and count of codewords, the status flags against the bench's own model of
+the control-word rules, and the length of every pass (``status_pass`` high for exactly 512 + W + 16
 cycles, which shows that no recursion stalled). The engine also asserts in
 the RTL that no recursion ever stalls.
 
@@ -32,61 +32,61 @@ the RTL that no recursion ever stalls.
 =======
 
 The testbench has the twelve runs below. All of them pass on the RTL
-(``signoff run --only lock,design,bench,coverage,mutants``, 4.0 s of
-simulation in total).
+(``signoff run --only lock,design,bench,coverage,mutants``, run folder
+``build/tb_work/ports``, 6.5 s of simulation in total).
 
 .. table:: Testbench runs
 
-   ====================  ===========================================================
-   Run                   Checks
-   ====================  ===========================================================
-   ``test=workload``     five back-to-back codewords at 80 MHz, P = 8, W = 96,
-                         decoder turnaround exactly 300 cycles, no drop, a decoder
-                         that holds two codewords and fails on a third stream;
-                         prints ``pass_cycles`` and ``throughput_mbps`` (S1, R7)
-   ``test=windows``      W = 16, 64 and 96 with exact pass lengths, W = 15 and 97
-                         and other bad words rejected, and one codeword sent three
-                         times at W = 22 while the decoder holds, so that it runs
-                         in every metric slot with equal beats (R1, R3)
-   ``test=channels``     two codewords with different settings, interleaved, in
-                         both orders (R2)
-   ``test=fifo``         clock stops that bring the FIFO within two words of
-                         overflow, back-to-back reads, and one overflow with its
-                         flag and dropped codeword (R4)
-   ``test=sample_reset`` 24 sample resets swept over a metric-word write with two
-                         codewords in flight, then the cut codeword re-sent (R5)
-   ``test=core_reset``   core reset at beat 100 of each direction, with a stale
-                         beat and a sample word at the first edge after release (R6)
-   ``test=random``       random segments, gaps, backpressure, turnaround, control
-                         words inside codewords and cuts (seed 7)
-   ``test=resets``       random start state, both resets at exactly 200 ns, each
-                         reset alone in mid-traffic, 16-offset sweeps over a word
-                         crossing, the word at the third edge after release
-   ``test=backpressure`` ``ext_ready`` patterns, late a-priori data, wrong-tag beats,
-                         ``apr_last`` early and missing (S2)
-   ``test=drop``         every slot busy, a frame start inside a codeword,
-                         clear-status against a flag in the same cycle
-   ``test=config``       every range boundary, reserved bits and opcodes, changes
-                         inside codewords
-   ``test=order``        codewords take slots in arrival order, and the tie rule
-                         for two ready slots
-   ====================  ===========================================================
+   ======================  ===========================================================
+   Run                     Checks
+   ======================  ===========================================================
+   ``test=workload``       five back-to-back codewords at 80 MHz, P = 8, W = 96,
+                           decoder turnaround exactly 300 cycles, no drop, a decoder
+                           that holds two codewords and fails on a third stream;
+                           prints ``pass_cycles`` and ``throughput_mbps`` (S1, R7)
+   ``test=windows``        W = 16, 64 and 96 with exact pass lengths, W = 15 and 97
+                           and other bad words rejected, and one codeword sent three
+                           times at W = 22 while the decoder holds, so that it runs
+                           in every metric slot with equal beats (R1, R3)
+   ``test=channels``       two codewords with different settings, interleaved, in
+                           both orders (R2)
+   ``test=fifo``           clock stops that bring the FIFO within two words of
+                           overflow, back-to-back reads, and one overflow with its
+                           flag and dropped codeword (R4)
+   ``test=sample_reset``   24 sample resets swept over a metric-word write with two
+                           codewords in flight, then the cut codeword re-sent (R5)
+   ``test=core_reset``     core reset at beat 100 of each direction, with a stale
+                           beat and a sample word at the first edge after release (R6)
+   ``test=random``         random segments, gaps, backpressure, turnaround, control
+                           words inside codewords and cuts (seed 7)
+   ``test=resets``         random start state, both resets at exactly 200 ns, each
+                           reset alone in mid-traffic, 16-offset sweeps over a word
+                           crossing, the word at the third edge after release
+   ``test=backpressure``   ``ext_ready`` patterns, late a-priori data, wrong-tag beats,
+                           ``apr_last`` early and missing (S2)
+   ``test=drop``           every slot busy, a frame start inside a codeword,
+                           clear-status against a flag in the same cycle
+   ``test=config``         every range boundary, reserved bits and opcodes, changes
+                           inside codewords
+   ``test=order``          codewords take slots in arrival order, and the tie rule
+                           for two ready slots
+   ======================  ===========================================================
 
 3. Coverage and mutants
 =======================
 
 The figures below are from ``signoff run --only
-lock,design,bench,coverage,mutants`` on the frozen RTL (run
-``10_frozen_netlist``).
+lock,design,bench,coverage,mutants`` on the RTL with the extrinsic block
+buffers held per block (run folder ``build/tb_work/ports``).
 
 .. table:: Coverage and mutants
 
    ==========================  ==================  ==========
    Figure                      Result              Bar
    ==========================  ==================  ==========
-   lines                       1,207 of 1,209      90%
+   lines                       1,205 of 1,207      90%
    branches                    458 of 461          90%
-   mutants, all modules        29 of 30            26 of 30
+   mutants, all modules        28 of 30            26 of 30
    mutants, control logic      18 of 20            14 of 20
    ==========================  ==================  ==========
 
@@ -105,31 +105,94 @@ bypass survived until the W = 22 part of ``test=windows`` was added. That
 part compares the three copies with each other, not with the model, because
 no generated case has W = 22.
 
-The three surviving mutants change no output in any run, and none of them
-was proved equivalent by sign-off within its time limit. Each is listed
-with the reason the runs do not see it.
+The four surviving mutants change no output in any run, and sign-off
+proved none of them equivalent within its time limit. Each is listed below
+with the reason that no port can show it.
 
 .. table:: Surviving mutants
 
    =====  ==============================================  ==================================================
    Draw   Mutant                                          Why no port shows it
    =====  ==============================================  ==================================================
-   12     ``window_walker.sv``: backward ``last`` stuck   the walker leaves the window anyway, because its
-          at 0                                            entry enable drops at the final step
-   97     ``extrinsic_unit.sv``: lane-0 compare stuck     it changes only lane data whose write-mask bits
-          at 1                                            are clear, so the LLR RAM never takes it
-   101    ``engine.sv``: ``~rst_n`` inverted in the       the extrinsic clock then runs in operation, which
-          extrinsic gate enable                           costs power only
+   5      ``metric_unit.sv``: held value of ``metric``    ``metric`` is read only while ``metric_valid`` is
+          bit 0 stuck at 0                                high, in the cycle after it was loaded, so its
+                                                          held value is never used
+   12     ``window_walker.sv``: backward ``last`` stuck   the branch is reached only at the last step of a
+          at 0                                            short final window (W not dividing 512). The
+                                                          entry enable drops in that cycle, so the walker
+                                                          keeps ``in_window`` set and its step one lower,
+                                                          but nothing uses them until the next pass
+                                                          reloads it
+   97     ``extrinsic_unit.sv``: lane-0 compare stuck     lane 0 of the merged data takes every LLR, while
+          at 1 in the data path only                      the write mask is unchanged. The lane-0 mask bit
+                                                          is set only by the lane-0 LLR, which always
+                                                          completes the word, so lane 0 is written only
+                                                          with its own LLR. A word cut by a window end is
+                                                          written with lane 0 masked off
+   101    ``engine.sv``: ``~rst_n`` inverted in the       the extrinsic clock then runs between passes and
+          extrinsic gate enable                           stops in reset. The unit's valid flags are reset
+                                                          asynchronously and stay low between passes, so
+                                                          only power changes
    =====  ==============================================  ==================================================
 
-4. Known gaps
+Words cut by a window end, whose masks exclude some lanes, are written at
+every W that is not a multiple of 4. The ``config`` case runs W = 17, and
+every lane written there is compared with the model, so the masked lanes of
+mutant 97 are covered as far as the ports allow.
+
+The activity of a clock gate is not visible at the ports, and sign-off's
+design check fails a bench that reaches inside the design
+(``bench/inside``). A monitor bound to the 44 clock-gate cells was tried on
+this revision (run folder ``build/tb_work/final``). It held every gate to
+a rule for when its unit may be clocked, caught mutant 101 and raised the
+control figure to 19 of 20, but the design check failed on its ``bind``
+statements. It is therefore not part of the testbench, and mutant 101
+remains a survivor.
+
+4. State metric clamp
+=====================
+
+The specification (section 2.7) bounds the metric of state 2 to the range
+-63 to 63 and leaves states 1 and 3 to the clamp. The testbench sees no state metric,
+so that bound is not asserted by any run. Over the first two codewords of
+each case, the reference model's largest distance from state 0 before the
+clamp is 63 for state 2, reached in the ``workload`` case, and 182 for
+states 1 and 3.
+
+Every case drives states 1 and 3 into both limits of ``sat8``. The table
+below gives, for the first codeword of each case, how often the model's
+forward, training and backward updates clamp at each limit over all
+passes, and how many of the codeword's extrinsic beats differ from a
+recursion without the clamp.
+
+.. table:: Clamp activity, first codeword of each case
+
+   ============  ==  ==  ==========  ==========  ==================
+   Case          P   W   Above 127   Below -128  Beats that differ
+   ============  ==  ==  ==========  ==========  ==================
+   ``workload``  8   96  16,017      11,460      1,957 of 2,048
+   ``windows``   2   16  1,046       834         292 of 512
+   ``channels``  3   48  3,061       2,238       556 of 768
+   ``short``     2   64  1,811       1,336       308 of 512
+   ``config``    1   40  207         234         102 of 256
+   ============  ==  ==  ==========  ==========  ==================
+
+Sign-off's coverage counts both limits of ``sat8`` as reached in
+``forward_acs.sv`` and ``backward_acs.sv``. Four copies of the RTL, each
+with one limit of one of the two units removed, all fail ``test=channels``
+on beats of a first pass (run folders ``build/tb_work/clamp_*``), so the
+beat checks depend on each limit.
+
+5. Known gaps
 =============
 
 The following were found and are not covered by a test:
 
-- No case drives a state metric into its 8-bit clamp. The spread between
-  states stays below 127 two steps after a recursion starts, so only the
-  model's self-test and the engine's unit checks reach the clamp.
+- Clock-gate activity is not checked (section 3). A gate enable that runs
+  its clock too often changes only power, and mutant 101 is one.
+- The bound on the metric of state 2 is not asserted in simulation. It
+  rests on the derivation in the specification and on the model's figures
+  above.
 - The metric unit's skid path (above) has no test. It needs three metric
   words within a few cycles, which happens only at the end of a quarter in
   metric slot 1 with samples arriving every cycle. Trial runs of the workload
