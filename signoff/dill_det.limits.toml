@@ -73,3 +73,10 @@ max = 640
 [[goal]]
 figure = "bench_throughput_mbps"   # FIGURE throughput_mbps: coded-bit capacity at eight passes
 min = 40
+
+# outline, fixed at RTL freeze: 52% starting utilization on the frozen
+# netlist gives a die of 3,057.60 x 1,912.68 um
+[[goal]]
+figure = "die_area_um2"
+min = 5848000
+max = 5848400
