@@ -183,7 +183,8 @@ module llr_exchange (
   // block buffers, lane k of word 2b+h of bank e at ext_buffer[b][h][e]
   for (genvar b = 0; b < 2; b++) begin : g_ext_buffer
     for (genvar h = 0; h < 2; h++) begin : g_half
-      logic gclk;
+      logic             gclk;
+      logic [3:0][23:0] word;
 
       clock_gate u_gate (
         .clk         (clk),
@@ -195,10 +196,12 @@ module llr_exchange (
       always_ff @(posedge gclk) begin
         for (int e = 0; e < 4; e++) begin
           for (int k = 0; k < 4; k++) begin
-            ext_buffer[b][h][e][6 * k +: 6] <= llr_dout[32 * e + 8 * k +: 6];
+            word[e][6 * k +: 6] <= llr_dout[32 * e + 8 * k +: 6];
           end
         end
       end
+
+      assign ext_buffer[b][h] = word;
     end
   end
 
