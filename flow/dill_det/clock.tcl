@@ -53,6 +53,99 @@ repair_clock_nets
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Sinks on branch nets
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves a few registers and clock gates on upper-level
+# branch nets, whose wires run hundreds of microns and detour round the
+# SRAMs. On the frozen netlist's first layout one such register reached
+# 518 ps at the typical corner. Each such register is moved to the
+# nearest leaf net of the same source that is below the fanout limit.
+# Clock gates stay, since the builder balances them with delay buffers.
+proc tree_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc is_tree_cell {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc is_register {inst} {
+  return [string match sg13g2_*df* [[$inst getMaster] getName]]
+}
+
+set leaf_nets {}
+set stray_pins {}
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq "" || ![is_tree_cell [$driver getInst]]} continue
+  set registers {}
+  set branch 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    set inst [$iterm getInst]
+    if {[is_tree_cell $inst] && ![string match clkload* [$inst getName]]} {
+      set branch 1
+    } elseif {[is_register $inst]} {
+      lappend registers $iterm
+    }
+  }
+  if {$branch} {
+    lappend stray_pins {*}$registers
+  } elseif {[llength $registers]} {
+    lappend leaf_nets $net
+  }
+}
+
+set leaf_loads [dict create]
+set leaf_sources [dict create]
+foreach net $leaf_nets {
+  dict set leaf_loads $net [expr {[llength [$net getITerms]] - 1}]
+  dict set leaf_sources $net [tree_source $net]
+}
+foreach iterm $stray_pins {
+  set source [tree_source [$iterm getNet]]
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance 1e30
+  foreach net $leaf_nets {
+    if {[dict get $leaf_loads $net] >= 8 || [dict get $leaf_sources $net] ne $source} continue
+    lassign [[[net_driver $net] getInst] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts "clock: no leaf net for [[$iterm getInst] getName], left on [[$iterm getNet] getName]"
+    continue
+  }
+  set old [[$iterm getNet] getName]
+  $iterm disconnect
+  $iterm connect $best
+  dict incr leaf_loads $best
+  puts [format "clock: register %-50s from %s to %s, %.0f um" [[$iterm getInst] getName] $old [$best getName] [microns $best_distance]]
+}
+puts "clock: [llength $stray_pins] registers on branch nets moved to leaf nets"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Early SRAM branch
 # ----------------------------------------------------------------------------
 
@@ -174,8 +267,9 @@ estimate_parasitics -placement
 # distance to the chosen net, so an SRAM whose advance falls outside this
 # window is moved to the net whose arrival, plus the branch delay just
 # measured, comes nearest the target. The flow's own clock check allows
-# 0.75 to 1.25 ns on the extracted route.
-set trim_window {0.85 1.15}
+# 0.75 to 1.25 ns on the extracted route, and the extracted advance came
+# out up to 0.15 ns above the estimate.
+set trim_window {0.85 1.10}
 set branch_net [dict create {*}$choices]
 for {set round 1} {$round <= 2} {incr round} {
   sta::find_timing -full_update

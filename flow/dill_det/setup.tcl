@@ -121,9 +121,12 @@ set hold_margin   0.03
 
 # Sign-off reads the slow corner at maximum RC (1.12 times the rules'
 # capacitance). On the first routed run its setup slack was 0.42 ns below
-# the flow's nominal figure, and its slews were up to 2.5 times those the
-# flow had repaired on estimated wires. Repairs before detailed routing
-# keep these margins. Detailed routing moved hold slack by up to 0.07 ns.
+# the flow's nominal figure. Repairs before detailed routing keep this
+# margin. Detailed routing moved hold slack by up to 0.07 ns.
 set setup_margin  0.25
-set slew_margin   20
 set route_hold_allowance 0.07
+
+# Every slew repair aims at 0.9 ns at the slow corner, 25% inside the
+# base's 1.2 ns limit. That is the ECO revision's limit, so the ECO finds
+# only the wires that the last detailed route lengthened.
+set slew_margin   25

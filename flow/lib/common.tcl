@@ -53,6 +53,13 @@ proc load_stage {name {corners {}} {tree_built 0}} {
   read_db $build_dir/$name.odb
   read_constraints
   source $platform_dir/setRC.tcl
+
+  # Clock wires are estimated with Metal4's RC. With the platform's clock
+  # RC the estimate of the frozen netlist's first layout put the register
+  # latency 0.41 ns, and the SRAM branches up to 0.81 ns, above their
+  # extracted route at the slow corner. With Metal4's RC each SRAM's
+  # advance came within 0.15 ns of the extracted one.
+  set_wire_rc -clock -layer Metal4
 }
 
 # Cells added by a stage (ties, buffers) join the supply nets here.

@@ -27,7 +27,7 @@ puts [format "cts: before repair, setup WNS %.3f ns, hold WNS %.3f ns" \
 # Repair at both corners
 # ----------------------------------------------------------------------------
 
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Hold repair may use the delay cells that synthesis leaves alone. The

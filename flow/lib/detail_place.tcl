@@ -17,7 +17,7 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,clone,split"

@@ -26,6 +26,7 @@ foreach sdc $sdc_func {
   read_sdc $sdc
 }
 source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer Metal4
 
 # ----------------------------------------------------------------------------
 # Parasitics

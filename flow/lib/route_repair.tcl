@@ -134,7 +134,7 @@ puts "route_repair: $pin_buffers SRAM pin buffers"
 # 45 of its long-wire buffers were sg13g2_buf_1, and the worst of them
 # reached 2.3 ns on the extracted wires.
 set_dont_use sg13g2_buf_1
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10
 unset_dont_use sg13g2_buf_1
 repair_timing -setup -setup_margin 0.05
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
