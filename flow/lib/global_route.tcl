@@ -101,22 +101,76 @@ proc report_slack {when} {
 estimate_parasitics -global_routing
 report_slack "routed wires"
 
-# Repair on the routed wires only where they broke timing. Slew is left to
-# the repair stage on extracted wires: repair_design on global-routing
-# parasitics legalized after every move and took a minute for every 20
-# buffers at this size.
-if {[sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0} {
-  global_route -start_incremental
-  if {[sta::worst_slack_cmd max] < 0.0} {
-    repair_timing -setup -setup_margin $setup_margin
-  }
-  unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
-  repair_timing -hold -hold_margin [expr {$hold_margin + $route_hold_allowance}] -max_buffer_percent 20
-  set_dont_use $dont_use_cells
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion_report
-  estimate_parasitics -global_routing
-  report_slack "after repair"
+# ----------------------------------------------------------------------------
+# Nets that detour round the SRAMs
+# ----------------------------------------------------------------------------
+
+# Metal1 to Metal4 stop at the SRAMs and Metal5 runs east to west only,
+# so a net with loads on both sides of an SRAM strip is routed round its
+# end, up to five times its estimated length. On the frozen netlist's
+# first layout such nets held all 26 slew misses that were left after
+# routing. They are found here on the routed wires at the ECO revision's
+# transition limit, which the base's repairs also aim at, and the loads
+# far from each driver get a strong buffer beside it. The tighter limit
+# holds for the rest of this stage.
+set detour_slew  0.9
+set detour_reach 60.0
+set_max_transition $detour_slew [current_design]
+set slew_report $build_dir/reports/grt_slew.txt
+report_check_types -max_slew -violators > $slew_report
+
+set detour_nets [dict create]
+set channel [open $slew_report]
+foreach line [split [read $channel] "\n"] {
+  if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> inst_name pin_name]} continue
+  set inst [[block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+  if {$inst eq "NULL"} continue
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  dict set detour_nets $net 1
 }
+close $channel
+puts "global_route: [dict size $detour_nets] nets over $detour_slew ns on routed wires"
+
+global_route -start_incremental
+set detour_buffers 0
+foreach net [dict keys $detour_nets] {
+  set driver [net_driver $net]
+  if {$driver eq ""} continue
+  lassign [centre [$driver getBBox]] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+    lassign [centre [$iterm getBBox]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $detour_reach} {
+      lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {![llength $far]} continue
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far -location [list $driver_x $driver_y] \
+    -buffer_name "detour_buffer_$detour_buffers" -net_name "detour_net_$detour_buffers"
+  incr detour_buffers
+}
+puts "global_route: $detour_buffers detour buffers"
+
+# ----------------------------------------------------------------------------
+# Timing repair on the routed wires
+# ----------------------------------------------------------------------------
+
+# Slew elsewhere is left to the repair stage on extracted wires:
+# repair_design on global-routing parasitics legalized after every move
+# and took a minute for every 20 buffers at this size.
+if {[sta::worst_slack_cmd max] < 0.0} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
+repair_timing -hold -hold_margin [expr {$hold_margin + $route_hold_allowance}] -max_buffer_percent 20
+set_dont_use $dont_use_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+report_slack "after repair"
+report_check_types -max_slew -violators > $build_dir/reports/grt_slew_after.txt
+puts "global_route: [sta::max_slew_violation_count] pins over their limit, $detour_slew ns at most"
 
 save_stage 6_grt
