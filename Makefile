@@ -6,7 +6,8 @@ SIGNOFF := signoff run signoff/dill_det.toml
 FLOW    := $(MAKE) --no-print-directory -f flow/Makefile
 
 .PHONY: test synth floorplan gplace place cts grt route final gds checks check-floorplan check-floorplan-fault \
-        signoff-early signoff check-clocks check-clocks-fault scan-shift scan-shift-fault reset-x reset-x-netlist reset-x-fault own-checks
+        signoff-early signoff check-clocks check-clocks-fault scan-shift scan-shift-fault reset-x reset-x-netlist reset-x-fault \
+        rtl-equiv rtl-equiv-fault own-checks
 
 test:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals
@@ -64,8 +65,20 @@ reset-x-fault:
 	fi
 	@echo "reset-x-fault: the run without a reset fails, as it must"
 
+# Unit netlists against their RTL in Yosys. This stands in for sign-off's
+# rtl check on four units, whose register pairing fails there (signoff/pending).
+rtl-equiv:
+	@tests/rtl_equiv/run.sh
+
+# One register input of llr_exchange is tied low, so the proof must fail.
+rtl-equiv-fault:
+	@if tests/rtl_equiv/run.sh --fault; then \
+	  echo "rtl-equiv-fault: the faulty netlist passed" >&2; exit 1; \
+	fi
+	@echo "rtl-equiv-fault: the faulty netlist fails, as it must"
+
 own-checks: reset-x reset-x-netlist reset-x-fault check-floorplan check-floorplan-fault check-clocks check-clocks-fault \
-            scan-shift scan-shift-fault
+            scan-shift scan-shift-fault rtl-equiv rtl-equiv-fault
 
 signoff-early: place
 	$(SIGNOFF) --early build/dill_det/4_place.odb
@@ -77,3 +90,7 @@ signoff: final
 	$(SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
+
+include flow/picture.mk
+
+include flow/handoff.mk
