@@ -227,11 +227,27 @@ holds the 16 macros, ties and the top's glue.
 The engines keep three recursions. The two-recursion fallback would seed
 the backward recursion at every window boundary from the previous pass,
 which needs up to 31 boundaries of 24 bits per in-flight slot in each
-engine. ``alpha_ram`` has no free port cycle for them, so they would be
-about 1,500 flip-flops per engine, which costs about as many cells as the
-training recursion, its metric stream and its LLR fetch save. The fallback
-would not come nearer the planned size, so the engines keep the planned
-three recursions and their training.
+engine. ``alpha_ram`` has no free port cycle for them, so they would be held
+in about 1,490 flip-flops per engine (31 x 24 x 2). The comparison below is
+an estimate from the unit counts of the frozen netlist's synthesis, not a
+synthesis of the fallback.
+
+.. table:: Two-recursion fallback per engine (estimate)
+
+   ===============================================  ======
+   Item                                             Cells
+   ===============================================  ======
+   training recursion, its ACS, walker and fetches  2,690
+   training metric stream and LLR buffers           1,800
+   total removed                                    4,490
+   boundary store, flip-flops                       1,490
+   boundary store, hold muxes and read multiplexer  about 2,200
+   total added                                      about 3,700
+   ===============================================  ======
+
+The fallback would save about 800 cells per engine, about 3,200 in all, and
+the block would still be about 2.3 times the planned size. The engines
+therefore keep the planned three recursions and their training.
 
 3.3 Memories
 ------------
@@ -399,12 +415,18 @@ corner, plus 0.06 ns of uncertainty and variation, less 0.32 ns of flop
 clock-to-output, asks for about 0.82 ns, and 1.0 ns leaves margin. It also
 lengthens the read path, where the ``llr_ram`` clock-to-output of 6.6 to
 6.9 ns (7.2 ns with 5% derate) must fit in 8.43 ns with the capture
-register at the pins.
+register at the pins. On the extracted route the advance must lie between
+0.75 and 1.25 ns at the slow corner, a window as wide as one level of the
+register tree on which the branches hang, and SRAM input hold is checked
+on its own at both corners.
 
 Integrated clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``)
 gate each recursion, the extrinsic unit, the metric unit, the block buffers
 and the configuration registers. Leaf clusters have at most eight sinks,
-because the library limits every net to a fanout of eight.
+because the library limits every net to a fanout of eight. A register that
+the tree builder leaves on an upper branch net is moved to the nearest leaf
+net of the same source, since branch nets run hundreds of microns and
+detour round the SRAM strips.
 
 Every flip-flop is a scan flip-flop. There are eight chains in the ``clk``
 domain of near-equal length and one in the ``sample_clk`` domain, so no
@@ -412,3 +434,47 @@ chain crosses a clock domain, and no chain ends on the first stage of a
 synchronizer. The chains are stitched by placement after global placement.
 
 Timing is signed off flat, since the block has one level and no hierarchy.
+
+
+7. Implementation margins
+=========================
+
+7.1 Transition
+--------------
+
+The base revision limits transition on core nets to 1.2 ns at the slow
+corner and the ECO revision to 0.9 ns. The ECO may add, resize or move at
+most 4% of the standard-cell instances, about 3,300 of the base's. Every
+slew repair of the base therefore aims at 0.9 ns, a margin of 25% on its own
+limit, so that the ECO only has to mend the nets that the last detailed
+route lengthened, well within its budget.
+
+Metal1 to Metal4 stop at the SRAMs and Metal5 runs east to west only, so a
+net with loads on both sides of an SRAM strip is routed round the strip's
+inner end, up to five times longer than its placement estimate. Such nets
+are found at global route, where their wires are known, and the loads
+farther than 60 um from the driver get an ``sg13g2_buf_8`` beside it. The
+two repair rounds after detailed routing read sign-off's extraction and
+also aim at 0.9 ns.
+
+7.2 Hold
+--------
+
+Hold repair keeps 0.03 ns of slack beyond the base's 0.04 ns of
+uncertainty at the fast and slow corners, and 0.07 ns more at global route
+for the change that detailed routing brings. The ECO revision's 0.06 ns
+takes 0.02 ns of this margin, so a path that the base meets with it also
+meets in the ECO revision.
+
+7.3 Clock estimates
+-------------------
+
+Clock wires are estimated with Metal4's resistance and capacitance per
+micron, the layer that carries most of the routed tree. With the
+platform's generic clock values the estimate put the register latency
+0.41 ns, and the SRAM branches up to 0.81 ns, above their extracted route
+at the slow corner, so the SRAM advance came out 0.44 ns larger than
+trimmed. With Metal4's values each SRAM's advance came within 0.15 ns of
+the extracted one. The trim after the tree therefore keeps every SRAM
+between 0.85 and 1.10 ns of advance on estimated wires, inside the window
+of section 6 on the extracted route.
