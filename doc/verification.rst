@@ -142,12 +142,48 @@ mutant 97 are covered as far as the ports allow.
 
 The activity of a clock gate is not visible at the ports, and sign-off's
 design check fails a bench that reaches inside the design
-(``bench/inside``). A monitor bound to the 44 clock-gate cells was tried on
-this revision (run folder ``build/tb_work/final``). It held every gate to
-a rule for when its unit may be clocked, caught mutant 101 and raised the
-control figure to 19 of 20, but the design check failed on its ``bind``
-statements. It is therefore not part of the testbench, and mutant 101
-remains a survivor.
+(``bench/inside``). Gate activity is therefore checked by an own check
+(``tests/clock_gates/run.sh``) outside sign-off. It builds the testbench
+unchanged in Verilator with a monitor bound to each of the 44 clock-gate
+cells, replays all twelve runs, and fails when a gate ticks outside its
+rule in the table below. A tick is judged at the next falling edge of
+``clk`` against the ports as they were at the falling edge before it. Every
+gate may tick in core reset and for two edges after it, so that its
+registers load their reset values.
+
+.. table:: Clock-gate rules
+
+   ===================================  =====  =============================================
+   Gates                                Count  May tick while
+   ===================================  =====  =============================================
+   engines, all four gates of each      16     a pass runs (``status_pass`` high)
+   sequencer command                    1      a pass starts
+   sequencer boundary metrics           12     a pass runs, a data sample arrived within 32
+                                               cycles, or a final stream ended within 8
+   control settings                     1      a control word arrived within 32 cycles
+   metric unit                          1      a data sample arrived within 32 cycles
+   exchange a-priori buffers            8      an a-priori beat was taken at the edge before
+   exchange a-priori port data          1      an a-priori beat was taken within 16 cycles
+   exchange extrinsic buffers           4      an extrinsic stream is owed to the decoder
+   ===================================  =====  =============================================
+
+The check also fails when it cannot run: a missing tool, a compile error,
+a gate count other than the table's, a rule whose gates never tick, no
+cycle out of reset, or a run that does not end with the testbench's pass.
+It then exits with 2, and with 1 when a rule is broken. Its fault run
+(``--fault``) inverts the reset term of the extrinsic gate enable in a copy
+of ``engine.sv``, which is the edit of mutant 101, and must exit with 1.
+
+On this revision the normal run passed all twelve testbench runs in 77 s
+on two cores, 73 s of which is the Verilator build. The fault run failed
+all twelve, each on an engine's extrinsic gate ticking with no pass
+running. Scratch copies without Verilator, with a syntax error, with the
+monitor bound to no cell, and with a clock too slow to leave reset all
+exited with 2. The behaviour of mutant 101 is thus caught, but only by
+this check, so sign-off's mutant figure above still counts it as a
+survivor. The check runs on the RTL with a functional model of the gate
+cell in place of the kit's, whose UDP latch Verilator cannot simulate. It
+was not run on the netlist.
 
 4. State metric clamp
 =====================
@@ -188,8 +224,9 @@ beat checks depend on each limit.
 
 The following were found and are not covered by a test:
 
-- Clock-gate activity is not checked (section 3). A gate enable that runs
-  its clock too often changes only power, and mutant 101 is one.
+- Clock-gate activity is not seen by sign-off's testbench and is not
+  checked on the netlist. The own check of section 3 covers it on the RTL
+  only, so mutant 101 still survives in sign-off's figure.
 - The bound on the metric of state 2 is not asserted in simulation. It
   rests on the derivation in the specification and on the model's figures
   above.
