@@ -7,7 +7,7 @@ FLOW    := $(MAKE) --no-print-directory -f flow/Makefile
 
 .PHONY: test synth floorplan gplace place cts grt route final gds checks check-floorplan check-floorplan-fault \
         signoff-early signoff check-clocks check-clocks-fault scan-shift scan-shift-fault reset-x reset-x-netlist reset-x-fault \
-        rtl-equiv rtl-equiv-fault own-checks
+        rtl-equiv rtl-equiv-fault clock-gates clock-gates-fault own-checks
 
 test:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals
@@ -77,8 +77,23 @@ rtl-equiv-fault:
 	fi
 	@echo "rtl-equiv-fault: the faulty netlist fails, as it must"
 
+# Clock-gate idle rules on the RTL, with the gate cells watched from outside
+# the testbench.
+clock-gates:
+	@tests/clock_gates/run.sh
+
+# The extrinsic gate enable of the engines is inverted in reset in a copy of
+# engine.sv, as mutant 101 does, so a gate rule must break. Exit 2 is a check
+# that could not run, which does not count as the expected failure.
+clock-gates-fault:
+	@status=0; tests/clock_gates/run.sh --fault || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  echo "clock-gates-fault: the inverted gate enable did not break a gate rule (status $$status)" >&2; exit 1; \
+	fi
+	@echo "clock-gates-fault: the inverted gate enable breaks a gate rule, as it must"
+
 own-checks: reset-x reset-x-netlist reset-x-fault check-floorplan check-floorplan-fault check-clocks check-clocks-fault \
-            scan-shift scan-shift-fault rtl-equiv rtl-equiv-fault
+            scan-shift scan-shift-fault rtl-equiv rtl-equiv-fault clock-gates clock-gates-fault
 
 signoff-early: place
 	$(SIGNOFF) --early build/dill_det/4_place.odb
