@@ -128,17 +128,22 @@ puts "route_repair: $pin_buffers SRAM pin buffers"
 # Slew, setup and hold
 # ----------------------------------------------------------------------------
 
-# Small margins remain for the wires that the repair itself adds, which
-# are read as estimates.
-# The weakest buffer is kept out of the slew repair. On the first repair
-# 45 of its long-wire buffers were sg13g2_buf_1, and the worst of them
-# reached 2.3 ns on the extracted wires.
-set_dont_use sg13g2_buf_1
-repair_design -slew_margin $slew_margin -cap_margin 10
-unset_dont_use sg13g2_buf_1
+# The wires that the repair adds are read as estimates, which cannot see
+# a detour round an SRAM strip. The two weakest buffers are therefore kept
+# out of the slew repair. On the first repair 45 of its long-wire buffers
+# were sg13g2_buf_1, and the worst reached 2.3 ns on the extracted wires.
+# Later an sg13g2_buf_2 drove 430 um round an SRAM into an llr_ram data
+# pin, at 0.886 ns against the pin's 0.595 ns, and an SRAM output ended at
+# 64.7 fF against 64, hence the wider capacitance margin.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+repair_design -slew_margin $slew_margin -cap_margin 20
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_timing -setup -setup_margin 0.05
+
+# The reroute after the second round took up to 0.003 ns of hold slack,
+# so the rounds keep 0.01 ns more than the margin wanted at sign-off.
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_timing -hold -hold_margin [expr {$hold_margin + 0.01}] -max_buffer_percent 20
 set_dont_use $dont_use_cells
 
 # Legalizing a cell under routed wires leaves them diagonal (DRT-1010), so
