@@ -2,45 +2,185 @@
 # eco.tcl : dill_det hold and transition ECO on the routed database
 # ============================================================================
 
-# Sourced by the ECO stage on the signed-off routed database with its
-# extracted parasitics. Macros, pins, grid and clock tree stay as they are.
+# Sourced by each ECO round, with the ECO constraints (hold uncertainty
+# 0.06 ns, maximum transition 0.9 ns) and sign-off's parasitics read.
+# Macros, pins, grid and clock tree stay as they are.
 
-set eco_hold_uncertainty 0.06
-set eco_max_transition   0.9
-set eco_hold_margin      0.03
-set eco_hold_buffer      sg13g2_dlygate4sd1_1
-
-# ----------------------------------------------------------------------------
-# Targets of the ECO revision
-# ----------------------------------------------------------------------------
-
-set_clock_uncertainty -hold $eco_hold_uncertainty [all_clocks]
-set_max_transition $eco_max_transition [current_design]
+set eco_slew_margin  10
+set eco_setup_margin 0.05
+set eco_hold_margin  0.02
+set hold_cells       {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # ----------------------------------------------------------------------------
-# Repair in place
+# Recursion loops
 # ----------------------------------------------------------------------------
 
-# Only new and resized cells may move: every existing cell is locked
-# around legalization and released afterwards.
-set existing {}
-foreach inst [[block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend existing $inst
+# Each recursion's add-compare-select loop ends on its state register. The
+# forward state is the low 24 bits of alpha_data, the ones with an enable,
+# and the backward state is out_beta.
+set loop_registers {
+  forward  u_forward.alpha_data*E_P*
+  backward u_backward.out_beta*
+  training u_training.state*
+}
+set loop_margin 5.0
+
+# Worst setup slack of each loop, and the box of the cells on its paths
+proc report_loops {when} {
+  global loop_registers loop_margin
+  set boxes {}
+  foreach engine {0 1 2 3} {
+    foreach {recursion pattern} $loop_registers {
+      set pins [get_pins u_engine$engine.$pattern/D]
+      set paths [find_timing_paths -to $pins -path_delay max -group_path_count [llength $pins] \
+        -endpoint_path_count 1]
+      set slack 1e30
+      lassign {1e30 1e30 -1e30 -1e30} x_low y_low x_high y_high
+      foreach path_end $paths {
+        set slack [expr {min($slack, [$path_end slack] * 1e9)}]
+        foreach pin [[$path_end path] pins] {
+          if {[get_property $pin is_register_clock]} break
+          if {[$pin is_top_level_port]} continue
+          set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+          set x_low  [expr {min($x_low, [$box xMin])}]
+          set y_low  [expr {min($y_low, [$box yMin])}]
+          set x_high [expr {max($x_high, [$box xMax])}]
+          set y_high [expr {max($y_high, [$box yMax])}]
+        }
+      }
+      set box [list [expr {[microns $x_low] - $loop_margin}] [expr {[microns $y_low] - $loop_margin}] \
+        [expr {[microns $x_high] + $loop_margin}] [expr {[microns $y_high] + $loop_margin}]]
+      puts [format "eco: loop %s u_engine%d.%s setup WNS %.3f ns, box %.1f %.1f %.1f %.1f" \
+        $when $engine $recursion $slack {*}$box]
+      lappend boxes $box
+    }
+  }
+  return $boxes
+}
+
+set loop_boxes [report_loops "start"]
+
+# ----------------------------------------------------------------------------
+# Transition
+# ----------------------------------------------------------------------------
+
+# The weakest buffer is kept out, as in the routed repair: its long-wire
+# fixes came out over the limit once routed.
+set_dont_use sg13g2_buf_1
+set step [cell_masters]
+repair_design -slew_margin $eco_slew_margin -cap_margin 10
+set slew_cells [changed_since $step]
+puts "eco: [llength $slew_cells] cells added or resized for transition"
+place_only $slew_cells
+report_state "transition repaired"
+
+# Nets that detour around the SRAM stacks are far longer than their
+# Steiner trees, so the repair finds nothing to buffer on them. On the
+# development database they were the metric ports' pending_data nets
+# (up to 1.34 ns on 354 fF, from an sg13g2_sdfrbpq_2 that cannot grow).
+# Each such net gets a strong buffer beside its driver, and the repair
+# then sizes that buffer on the legal places.
+with_output_to_variable slew_checks {report_check_types -max_slew -violators}
+set detours [dict create]
+foreach line [split $slew_checks "\n"] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    dict set detours [get_full_name $net] $net
   }
 }
+set step [cell_masters]
+set detour_index 0
+dict for {name net} $detours {
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} {
+    puts "eco: net $name is left as it is: not a signal net with one cell driver"
+    continue
+  }
+  set driver_box [[sta::sta_to_db_pin [lindex $driver 0]] getBBox]
+  set location [list [microns [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]] \
+    [microns [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]]]
+  insert_buffer -net $net -buffer_cell sg13g2_buf_8 -location $location \
+    -buffer_name eco_detour_buffer_$detour_index -net_name eco_detour_net_$detour_index
+  incr detour_index
+}
+repair_design -slew_margin $eco_slew_margin -cap_margin 10
+set detour_cells [changed_since $step]
+puts "eco: $detour_index detour nets buffered, [llength $detour_cells] cells added or resized"
+place_only $detour_cells
+report_state "detours buffered"
+unset_dont_use sg13g2_buf_1
 
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 0 -cap_margin 0
-set_dont_use [lsearch -all -inline -not $dont_use_cells $eco_hold_buffer]
-repair_timing -hold -hold_margin $eco_hold_margin
-foreach inst $existing {
-  $inst setPlacementStatus LOCKED
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+
+# Only sizing and buffering: removed buffers, clones and pin swaps would
+# count against the frozen netlist for little gain.
+if {[sta::worst_slack_cmd max] < $eco_setup_margin * 1e-9} {
+  set step [cell_masters]
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+  place_only [changed_since $step]
+  report_state "setup repaired"
 }
-detailed_placement
-foreach inst $existing {
-  $inst setPlacementStatus PLACED
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+# Hold buffers on the SRAM-output and bank-select paths would otherwise
+# land among the recursion loops, which share the interface channels.
+# Each loop's box is a placement blockage while the new buffers are
+# legalized, so they take the free sites outside it.
+set step [cell_masters]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+set_dont_use $dont_use_cells
+set hold_buffers [changed_since $step]
+
+proc in_loop_box {inst} {
+  global loop_boxes
+  lassign [$inst getLocation] x y
+  foreach box $loop_boxes {
+    lassign $box x_low y_low x_high y_high
+    if {[microns $x] >= $x_low && [microns $x] <= $x_high && [microns $y] >= $y_low && [microns $y] <= $y_high} {
+      return 1
+    }
+  }
+  return 0
 }
-global_route -end_incremental
-detailed_route
+set repair_in_loops 0
+foreach inst $hold_buffers {
+  incr repair_in_loops [in_loop_box $inst]
+}
+
+set blockages {}
+foreach box $loop_boxes {
+  lassign [lmap value $box {dbu $value}] x_low y_low x_high y_high
+  lappend blockages [odb::dbBlockage_create [block] $x_low $y_low $x_high $y_high]
+}
+place_only $hold_buffers
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+
+set in_loops 0
+foreach inst $hold_buffers {
+  incr in_loops [in_loop_box $inst]
+  set driver ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [[$other getInst] getName]/[[$other getMTerm] getName]
+        }
+      }
+    }
+  }
+  lassign [$inst getLocation] x y
+  puts [format "eco: hold cell %s %s at %.2f %.2f, driven by %s" \
+    [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y] $driver]
+}
+puts "eco: [llength $hold_buffers] cells added or resized for hold, $repair_in_loops placed by the repair\
+  and $in_loops legalized inside a loop box"
+report_state "hold repaired"
+report_loops "edited"

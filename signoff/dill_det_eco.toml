@@ -1,0 +1,140 @@
+include = "signoff/dill_det.limits.toml"
+design = "design.json"
+
+# 90,000 cells flat on 5.8 mm2: every tool gets four times its time-out.
+patience = 4
+
+# The base revision's routed database and synthesized netlist, and the
+# ECO's own build folder.
+[vars]
+base  = "build/dill_det"
+build = "build/dill_det_eco"
+final = "8_final"
+
+[files]
+synth = "$base/1_synth.v"
+odb   = "$build/$final.odb"
+gds   = "$build/$final.gds"
+
+# ----------------------------------------------------------------------------
+# ECO revision targets
+# ----------------------------------------------------------------------------
+
+# The maximum transition of 0.9 ns on core nets is set in the ECO's SDC,
+# which electrical reads; the included limit of 1.2 ns bounds it.
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+uncertainty_ns = [0.06, 0.26]
+
+[[timing.clock]]
+name = ["sample_clk"]
+modes = ["func"]
+uncertainty_ns = [0.06, 0.375]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+uncertainty_ns = [0.06, 0.375]
+
+# ----------------------------------------------------------------------------
+# Frozen design
+# ----------------------------------------------------------------------------
+
+# Metal5 carries signal wires as well as grid stripes, and the layer check
+# compares every wire and via on it. The ECO reroutes nets that use Metal5
+# (199 changes on the development round), so only TopMetal1 is held here.
+# The grid's own special wires on Metal1, Metal5 and TopMetal1, and the
+# macro places, are held by the ECO's own check.
+[frozen]
+start  = "$base/8_final.odb"
+keep   = ["logic", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["TopMetal1"]
+reason = "the ECO adds and sizes buffers on the signed-off routed database; macros, pins, the power grid and the clock tree stay"
+
+# At most 4% of the base's 96,417 standard cells (fill aside) are added,
+# resized or moved, which is 3,856. The sum is held by the ECO's own check.
+[[goal]]
+figure = "cells_added"
+max = 3856
+
+[[goal]]
+figure = "cells_resized"
+max = 3856
+
+[[goal]]
+figure = "cells_moved"
+max = 3856
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/eco/dill_det_func.sdc", "constraints/dill_det_crossings.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/eco/dill_det_shift.sdc", "constraints/dill_det_crossings.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.wr_gray*", "u_sample_fifo.wr_bin*"]
+to = ["u_sample_fifo.u_wr_gray_sync.stage1*"]
+reason = "Gray write pointer into the core domain; bit 3 of the Gray and binary counts is one register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.rd_gray*", "u_sample_fifo.rd_bin*"]
+to = ["u_sample_fifo.u_rd_gray_sync.stage1*"]
+gated_by = ["u_core_reset_to_sample.*"]
+reason = "Gray read pointer into the sample domain, cleared with the write side by the synchronized core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_fifo.entry*"]
+reason = "FIFO words, read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "sample_rst_n"]
+to = ["u_core_reset_to_sample.stage1*", "u_sample_reset_to_core.stage1*"]
+reason = "each reset pin, synchronized into the other domain as a synchronous clear"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "sample_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a two-stage reset synchronizer in each domain"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement; the RTL leaves scan_in unread and ties scan_out low"
