@@ -98,14 +98,18 @@ own-checks: reset-x reset-x-netlist reset-x-fault check-floorplan check-floorpla
 signoff-early: place
 	$(SIGNOFF) --early build/dill_det/4_place.odb
 
-# Every stage to GDS, then sign-off and the own checks, all of which run
-# even when one fails.
-signoff: final
+# Both revisions to GDS, both sign-off runs, the own checks and the
+# hand-off views, all of which run even when one fails.
+signoff: final eco
 	@status=0; \
 	$(SIGNOFF) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	signoff run signoff/dill_det_eco.toml || status=1; \
+	$(MAKE) --no-print-directory -k own-checks eco-checks eco-checks-fault || status=1; \
+	$(MAKE) --no-print-directory -k handoff handoff-check handoff-check-fault || status=1; \
 	exit $$status
 
 include flow/picture.mk
 
 include flow/handoff.mk
+
+include flow/eco.mk
