@@ -5,13 +5,18 @@
 SIGNOFF := signoff run signoff/dill_det.toml
 FLOW    := $(MAKE) --no-print-directory -f flow/Makefile
 
-.PHONY: test synth floorplan gplace place cts grt route final gds checks check-floorplan check-floorplan-fault \
+.PHONY: test goals synth floorplan gplace place cts grt route final gds checks check-floorplan check-floorplan-fault \
         signoff-early signoff check-clocks check-clocks-fault scan-shift scan-shift-fault reset-x reset-x-netlist reset-x-fault \
         rtl-equiv rtl-equiv-fault clock-gates clock-gates-fault own-checks
 
 test:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 	python3 model/test_model.py
+
+# The outline goal needs a placed database, so the goals are judged with
+# the bench on 4_place.
+goals: place
+	$(SIGNOFF) --only bench,placement,goals -D final=4_place --out build/signoff_goals
 
 synth floorplan gplace place cts grt route final gds checks check-floorplan check-floorplan-fault:
 	@$(FLOW) $@
