@@ -103,10 +103,10 @@ clips, kit decks, markers not shared           1 (pSD.k)           0
 sign-off ``drc`` (862 rules)                   1 (pSD.k)           0
 =============================================  ==================  ==================
 
-Not checked
------------
+Through the flow
+----------------
 
-The change was not run through ``make``, and the rest of sign-off
-(LVS, antennas) was not run on the new GDS. The ECO revision places its
-fill again in its own final step, which this change does not cover, and
-it will meet the same two sites.
+The fill step then ran through ``make`` in record 11 (commit 9187902),
+where it removed the same two cells, and the whole sign-off run of that
+database passed drc (0 markers), lvs and antenna. The ECO revision's own
+fill step removes lone fill_1 cells in the same way.

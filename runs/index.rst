@@ -20,6 +20,9 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 `08_first_signoff`_         sign-off    -0.069    -0.45     -0.220    0          n/a   1,535,926
 `09_repair_rounds`_         repair      +0.274    0         +0.031    n/a        0     n/a
 `10_frozen_netlist`_        sign-off    +0.243    0         +0.032    0          0     1,555,560
+`11_base_closure`_          sign-off    +0.051    0         +0.040    0          0     1,557,400
+`12_psd_row_end`_           DRC         n/a       n/a       n/a       n/a        0     n/a
+`13_eco`_                   sign-off    +0.058    0         +0.021    0          n/a   1,558,500
 =========================== =========== ========= ========= ========= ========== ===== =============
 
 .. _01_first_place: 01_first_place.rst
@@ -32,3 +35,6 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 .. _08_first_signoff: 08_first_signoff.rst
 .. _09_repair_rounds: 09_repair_rounds.rst
 .. _10_frozen_netlist: 10_frozen_netlist.rst
+.. _11_base_closure: 11_base_closure.rst
+.. _12_psd_row_end: 12_psd_row_end.rst
+.. _13_eco: 13_eco.rst

@@ -8,90 +8,150 @@ and a-priori LLRs with an LDPC decoder for up to 15 passes per 2,048-bit
 codeword. Two codewords are in flight while a third arrives. The block holds
 16 SRAM macros of the kit.
 
-![routed dill_det](runs/route_frozen.png)
+![routed dill_det, base revision](runs/route_base.png)
 
 ## Targets and results
 
-The table gives the targets of the specification against the latest
-measured figure and the run that produced it. Records of the runs are in
-`runs/`, and the testbench figures come from
-`signoff run signoff/dill_det.toml --only lock,design,bench,coverage,mutants`.
+Two revisions are delivered. The base revision serves the engineering
+samples. The ECO revision, for production, raises the hold uncertainty from
+0.04 to 0.06 ns and tightens the transition limit on core nets from 1.2 to
+0.9 ns, by a scripted ECO on the base's routed database. The table gives
+the specification's targets against the measured figures of each revision
+and the run that produced them. Timing is from `signoff run` in both modes
+at the slow, typical and fast corners, on sign-off's extraction.
 
-| Target                                   | Limit                  | Measured               | Run, commit                           |
-|------------------------------------------|------------------------|------------------------|---------------------------------------|
-| longest pass (`bench_pass_cycles`)       | at most 640 cycles     | 624                    | `runs/10_frozen_netlist`, d0fbcb6     |
-| throughput at P = 8 (`bench_throughput_mbps`) | at least 40 Mb/s  | 40.52                  | `runs/10_frozen_netlist`, d0fbcb6     |
-| line and branch coverage                 | 90% each               | 99.8%, 99.3%           | `runs/10_frozen_netlist`, d0fbcb6     |
-| mutants, all and control logic           | 26 of 30, 14 of 20     | 29 of 30, 18 of 20     | `runs/10_frozen_netlist`, d0fbcb6     |
-| placed setup slack, slow corner          | at least -0.43 ns      | +0.94 ns               | `runs/02_shared_ties`, 93d4cf0        |
-| routed setup slack, slow, sign-off RC    | at least 0             | +0.243 ns              | `runs/10_frozen_netlist`, d0fbcb6     |
-| routed hold slack, worst corner          | at least 0             | +0.032 ns (fast)       | `runs/10_frozen_netlist`, d0fbcb6     |
-| transition on core nets, slow            | at most 1.2 ns         | 1.344 ns, 26 pins over | `runs/10_frozen_netlist`, d0fbcb6     |
-| load on core nets and SRAM outputs       | Liberty limits         | no miss                | `runs/10_frozen_netlist`, d0fbcb6     |
-| clock transition, typical                | at most 150 ps         | 518 ps, 7 pins over    | `runs/10_frozen_netlist`, d0fbcb6     |
-| SRAM clock advance, slow (own check)     | 0.75 to 1.25 ns        | 1.034 to 1.388 ns      | `runs/10_frozen_netlist`, d0fbcb6     |
-| SRAM input hold, slow and fast           | at least 0             | +0.197 ns, +0.073 ns   | `runs/10_frozen_netlist`, d0fbcb6     |
-| LVS, routing, antennas, IR drop, gate simulation | pass           | pass                   | `runs/10_frozen_netlist`, d0fbcb6     |
-| DRC (kit deck)                           | no marker              | 1 marker (pSD.k)       | `runs/10_frozen_netlist`, d0fbcb6     |
-| starting utilization                     | 52%                    | 51.9%                  | `runs/10_frozen_netlist`, d0fbcb6     |
-| outline, die                             | 1.6:1, long side north | 3,057.60 x 1,912.68 um | `runs/10_frozen_netlist`, d0fbcb6     |
-| standard cells                           | about 32,000           | 72,741 logic, 76,976 in all | `runs/10_frozen_netlist`, d0fbcb6 |
-| routed sign-off, both modes and corners  | SIGNOFF PASS           | FAIL, open items pending (see State) | `runs/10_frozen_netlist`, d0fbcb6     |
-| ECO revision                             | its own sign-off       | not started            | open                                  |
+| Target                                   | Limit (base / ECO)        | Base                     | ECO                      |
+|------------------------------------------|---------------------------|--------------------------|--------------------------|
+| longest pass (`bench_pass_cycles`)       | at most 640 cycles        | 624                      | same RTL                 |
+| throughput at P = 8                      | at least 40 Mb/s          | 40.52                    | same RTL                 |
+| line and branch coverage                 | 90% each                  | 99.8%, 99.3%             | same RTL                 |
+| mutants, all and control logic           | 26 of 30, 14 of 20        | 28 of 30, 18 of 20       | same RTL                 |
+| setup slack, slow                        | at least 0                | +0.051 ns                | +0.058 ns              |
+| hold slack, worst corner                 | at least 0 with 0.04 / 0.06 ns | +0.040 ns (fast)    | +0.021 ns (fast)               |
+| transition on core nets, slow            | 1.2 / 0.9 ns              | 1.110 ns, 1 pin over 0.9 | no pin over 0.9 ns               |
+| load on core nets and SRAM pins          | Liberty limits            | no miss                  | no miss               |
+| clock pin transition, typical            | at most 150 ps            | 59 ps (no miss)          | tree frozen              |
+| SRAM clock advance, slow (own check)     | 0.75 to 1.25 ns           | 0.993 to 1.188 ns        | tree frozen              |
+| LVS, routing, antennas, IR drop, gate simulation | pass              | pass                     | routing, antenna pass; the rest not run               |
+| DRC (kit deck)                           | no marker                 | 0 markers               | not run                |
+| instances touched by the ECO             | at most 4%                | n/a                      | 83 of 96,385 (0.09%)              |
+| hold buffers                             | at most 10% of cell area  | n/a                      | +0.021 ns (fast)BUF            |
+| outline, die                             | 1.6:1, 5,848,000 to 5,848,400 um2 | 3,057.60 x 1,912.68 um | frozen          |
+| standard cells                           | about 32,000              | 77,027 synthesized       | 54 added, 25 resized              |
+| sign-off                                 | SIGNOFF PASS              | SIGNOFF OPEN (rtl, a command fault)           | partial run, not signed off            |
+
+Base figures: record `runs/11_base_closure`, commit 9187902. ECO figures:
+record `runs/13_eco`, scripts of 700dff1 and f957106 (the record says how). The testbench figures come from the
+base's whole sign-off run on the same RTL.
 
 ## State
 
-The RTL is frozen at commit 7f1381c (record `runs/10_frozen_netlist`).
-Later RTL changes need a reason from a report, a review or a failing test.
-At 52% starting utilization the frozen netlist gives a die of 3,057.60 x
-1,912.68 um (5,848,210 um2) and a core of 3,037.44 x 1,890.00 um
-(5,740,762 um2), derived in the specification's outline section.
+The RTL is frozen at commit 7f1381c. One change followed, with the rtl
+report as its reason: the extrinsic block buffer, written by four
+processes, got one register per half (record 11).
 
-The frozen netlist went through the flow to a routed GDS and through the
-whole sign-off run in both modes at the slow, typical and fast corners.
-That run ended in SIGNOFF FAIL, partly on pending rows of the first run
-that no longer failed and on `runs/signoff.csv`, which still held the first
-run's figures. Both were brought up to date, and the checks they touch
-(record, slack, electrical, clocks) were run again on the same database
-with every miss on the pending list; the whole run was not repeated.
-Setup, hold and load limits are met. What fails stands in
-`signoff/pending` with its figure: 26 pins a little over the 1.2 ns
-transition limit, one clock leaf at 518 ps at the typical corner, the rtl
-check's register comparison (697 registers, cause not traced for the
-extrinsic block buffer) and one pSD.k DRC marker under a fill cell at the east core edge (the NW.b1 markers are gone with the wider keep-out). The project's clock check finds
-six SRAM clock pins advanced by more than its 1.25 ns bound, with SRAM
-input hold met. The design is not signed off. The block is about 2.4
-times the planned cell count (the specification's size section gives the
-units and the reason).
+Base revision. The whole flow ran again on the fixed outline of 3,057.60 x
+1,912.68 um, and the whole `signoff run signoff/dill_det.toml` on its
+`8_final` ended SIGNOFF OPEN: 29 checks passed, DRC, LVS, gate simulation,
+slack, transition and clock slew among them, and the only open item is
+the rtl check's register pairing. That item is listed in
+`signoff/pending` as a fault of the command, because Yosys proves the four
+units concerned equal to their RTL (`make rtl-equiv`, in CI). The project's
+own checks pass on this database (clock check with SRAM advance 0.993 to
+1.188 ns, scan shift, four-state reset, floorplan, unit equivalence and
+clock-gate rules, each with its failing run). The base revision is not
+signed off, since only SIGNOFF PASS signs it off. `make signoff` has not
+been run from one clean checkout; the stages were built in one build
+folder from the committed files.
+
+ECO revision. `make eco` took the base database through three ECO rounds,
+fill and GDS, touching 83 instances. Sign-off's frozen, equiv, slack,
+electrical, clocks, routing and antenna checks pass on it, with hold at
++0.021 ns under 0.06 ns of uncertainty and no core pin over 0.9 ns. Its
+whole sign-off run, DRC and LVS included, has not been run, so it is not
+signed off (record 13).
+
+Hand-off views of the base (`make handoff-base`) were built and pass the
+port check; those of the ECO revision were not built. Release 1.0 is not
+declared, because neither revision has been through `make signoff` from a
+clean checkout.
+
+The block holds about 2.4 times the planned 32,000 cells; the
+specification's size section gives the units and an estimate for the
+two-recursion fallback.
+
+## Worst paths
+
+The worst setup path of the base at the slow corner (sign-off's report,
+functional mode), trimmed to its ends:
+
+```
+Startpoint: u_engine0.u_metric_port.issue_valid[1]$_DFF_PN0_
+Endpoint: u_engine0.u_forward_metric_buffer.entry[0][31]$_DFFE_PP_
+   2.7682 ^ u_engine0.u_metric_port.issue_valid[1]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+   3.1468 ^ u_engine0.u_metric_port.issue_valid[1]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+  10.1101 ^ u_engine0.u_forward_metric_buffer.entry[0][31]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)
+  10.1101   data arrival time
+  10.7336 ^ u_engine0.u_forward_metric_buffer.entry[0][31]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
+  -0.2600   clock uncertainty
+  10.1612   data required time
+   0.0511   slack (MET)
+```
+
+The worst hold path of the base at the fast corner is a scan shift path:
+
+```
+Startpoint: u_engine1.u_forward_metric_buffer.entry[0][17]$_DFFE_PP_
+Endpoint: u_engine1.u_metric_port.u_even.dout[14]$_DFF_P_
+   1.2595 v u_engine1.u_forward_metric_buffer.entry[0][17]$_DFFE_PP_/Q (sg13g2_sdfrbpq_1)
+   1.2616 v u_engine1.u_metric_port.u_even.dout[14]$_DFF_P_/SCD (sg13g2_sdfrbpq_1)
+   1.2616   data arrival time
+   1.2220   data required time
+   0.0396   slack (MET)
+```
+
+## Floorplan
+
+The placed cells of the base, coloured by unit, with the SRAMs outlined
+(`make unit-picture`). Each engine sits beside its three SRAMs on the west
+or east edge, the metric unit, sequencer and control lie on the spine
+between them, the sample FIFO under the north data pins, and the LLR
+exchange in strips between the corner LLR banks.
+
+![placed cells by unit](runs/place_units.png)
 
 ## Use
 
 The project needs these tools on the path: `signoff` (the sign-off
 command; only its SIGNOFF PASS signs the design off), `yosys` with
-`read_slang`, `openroad`, `verilator`, `python3` and GNU make, with the IHP
-SG13G2 kit under `$PDK_ROOT`.
+`read_slang`, `openroad`, `klayout`, `verilator`, `iverilog`, `python3`
+and GNU make, with the IHP SG13G2 kit under `$PDK_ROOT`.
 
-| Command               | What it does                                                          |
-|-----------------------|-----------------------------------------------------------------------|
-| `make test`           | the test command: sign-off's lock, design, bench, coverage, mutant and goal checks and the model's self-test |
-| `make place`          | synthesis, floorplan, global placement, scan stitching, detailed placement |
-| `make final`          | clock tree, global and detailed routing, two repair rounds on sign-off's extraction, fill and GDS |
-| `make signoff-early`  | sign-off's early checks on the placed database                        |
-| `make check-floorplan`| the floorplan targets on the placed database                          |
-| `make own-checks`     | the project's own checks: scan shift, four-state reset, clocks and SRAM advance, floorplan, each with a run that must fail |
-| `make signoff`        | every stage to GDS, the whole sign-off run and the own checks (hours) |
+| Command                 | What it does                                                          |
+|-------------------------|-----------------------------------------------------------------------|
+| `make test`             | the test command: sign-off's lock, design, bench, coverage and mutant checks and the model's self-test |
+| `make goals`            | sign-off's goals with the bench and the placed outline, on `4_place`    |
+| `make place`            | synthesis, floorplan, global placement, scan stitching, detailed placement |
+| `make final`            | base revision: clock tree, global and detailed routing, two repair rounds on sign-off's extraction, fill and GDS |
+| `make eco`              | ECO revision: the ECO rounds on a copy of the base's final database, fill and GDS in `build/dill_det_eco` |
+| `make handoff`          | GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of each revision, with the port check |
+| `make own-checks`       | the project's own checks (scan shift, four-state reset, clocks and SRAM advance, floorplan, unit equivalence, clock-gate idle rules), each with a run that must fail |
+| `make eco-checks`       | the ECO's own budget checks (instances touched, hold-buffer area, macros and grid unchanged), with `eco-checks-fault` |
+| `make signoff`          | both revisions to GDS, both sign-off runs, the own checks and the hand-off views (hours) |
+| `make unit-picture`     | the placement picture by unit                                          |
 
-The block has one level and no hierarchy, so its flat timing is the
-sign-off timing itself. The repair stage of `make final` reads the routed
-wires through `signoff run --only parasitics`, so that it repairs against
-sign-off's own extraction.
+`.ci/run` installs missing packages, then runs the test command, the flow
+through detailed placement with the goals and sign-off's early checks, the floorplan and
+clock checks' fault runs, the four-state reset check, the unit equivalence
+check and the clock-gate check, each with its fault run.
 
-`.ci/run` runs the test command (coverage included), the flow through
-detailed placement with its checks, sign-off's early checks, the floorplan
-and clock checks' fault runs and the four-state reset check.
+Sign-off's rtl check cannot pair the registers that synthesis merged in
+four units, so that item stands in `signoff/pending` as a fault of the
+command, and `make rtl-equiv` (Yosys, per unit) stands in for it.
 
 ## Documents
 
 The specification, the interface, the integration notes and the design
 review table are in `doc/`. The reference model and the case generator are
-in `model/`, the generated cases in `tests/cases/`.
+in `model/`, the generated cases in `tests/cases/`. Run records are in
+`runs/`, listed in `runs/index.rst`.
