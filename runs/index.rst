@@ -23,6 +23,7 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 `11_base_closure`_          sign-off    +0.051    0         +0.040    0          0     1,557,400
 `12_psd_row_end`_           DRC         n/a       n/a       n/a       n/a        0     n/a
 `13_eco`_                   sign-off    +0.058    0         +0.021    0          n/a   1,558,500
+`14_eco_dev`_               sign-off    n/a       n/a       +0.028    0          n/a   n/a
 =========================== =========== ========= ========= ========= ========== ===== =============
 
 .. _01_first_place: 01_first_place.rst
@@ -38,3 +39,4 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 .. _11_base_closure: 11_base_closure.rst
 .. _12_psd_row_end: 12_psd_row_end.rst
 .. _13_eco: 13_eco.rst
+.. _14_eco_dev: 14_eco_dev.rst
