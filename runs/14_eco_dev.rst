@@ -124,61 +124,71 @@ u_engine3 training     1.850         1.850
 4. Results
 ----------
 
-``signoff run signoff/dill_det_eco.toml --only timing,frozen,equiv,goals``
-on the result of the three rounds (``build/eco_work_dev2``)::
+Two runs reached GDS. The first (``build/eco_work_dev2``) ran rounds 1 and
+2 under an earlier two-round ``make eco`` without the antenna buffers,
+and its third round, fill and GDS by hand once they were added. The
+second (``build/eco_work_dev4``) is a clean ``make -f flow/eco.mk eco``
+with the scripts of commit f957106, in 1 h 52 min (round 1 63 min, round
+2 29 min, round 3 14 min). Both placed the same 16 hold buffers and gave
+the same loop slacks. ``signoff run signoff/dill_det_eco.toml --only
+timing,frozen,equiv,goals,placement,macros,grid,routing,antenna`` on the
+clean run::
 
-    PASS  equiv        6 of 6 items passed, 60 s
-    PASS  frozen       6 of 6 items passed, 140 s
-    PASS  electrical   19 of 19 items passed, 151 s
-    PASS  slack        36 of 36 items passed, 154 s
-    FAIL  clocks       14 of 16 items passed, 273 s
+    PASS  placement    3 of 3 items passed, 44 s
+    PASS  equiv        6 of 6 items passed, 76 s
+    PASS  antenna      1 of 1 items passed, 98 s
+    PASS  electrical   19 of 19 items passed, 156 s
+    PASS  slack        36 of 36 items passed, 160 s
+    PASS  frozen       6 of 6 items passed, 181 s
+    FAIL  clocks       14 of 16 items passed, 275 s
             fail slew/func/typ_1p20V_25C: 517.16 ps (at most 150), u_engine3.u_alpha_ram.b_dout[2]$_DFF_P_/CLK; 7 of 10747 pins over
-    ERROR goals        4 of 7 items passed, 0 s
-    figures: period_ns=8.695 setup_slack_ns=0.21206 hold_slack_ns=0.028334
+    PASS  routing      6 of 6 items passed, 382 s
+    ERROR goals        6 of 8 items passed, 0 s
+    figures: ... setup_slack_ns=0.20526 hold_slack_ns=0.028333 ...
 
-The clock slew miss is the base's (518 ps on the same seven pins) and the
-clock tree is frozen. The three goal errors are the included goals on
-bench and outline figures, which that selection of checks does not
-measure. ``--only placement,macros,grid,routing,antenna`` on the same
-result passed every item (routing 6 of 6, antenna 1 of 1, no router
-violation). The table below compares the base under the ECO constraints
-with the result. Timing is sign-off's, the slew and loop rows come from
-``eco_report.tcl`` on sign-off's extraction, and the cell counts come from
-``flow/check_eco.py``.
+Grid, macros, parasitics, corners, constrained, exceptions and sdc passed
+as well. The clock slew miss is the base's (518 ps on the same seven pins),
+and the clock tree is frozen. The two goal errors are the included bench
+goals, which that selection of checks does not measure. On the first run
+``--only drc,lvs`` passed both (DRC 3 of 3 in 66 min, LVS 12 of 12), with
+the lone fill_1 cells at the east row ends removed as in the base's final
+stage.
+
+The table below compares the base under the ECO constraints with the
+clean run. Timing is sign-off's, the slew and loop rows come from ``make
+eco-reports`` (``eco_report.tcl`` on sign-off's extraction of each
+database), and the cell counts from ``make eco-checks``.
 
 =============================================  ======================  ======================
-Figure                                         base (d0fbcb6)          ECO, three rounds
+Figure                                         base (d0fbcb6)          ECO (clean run)
 =============================================  ======================  ======================
-setup WNS, slow, func (ns)                     +0.243                  +0.212
+setup WNS, slow, func (ns)                     +0.243                  +0.205
 hold WNS / TNS, fast, func and shift (ns)      +0.012 / 0              +0.028 / 0
-hold WNS / TNS, slow, func and shift (ns)      +0.115 / 0              +0.137 / 0
+hold WNS / TNS, slow, func and shift (ns)      +0.115 / 0              +0.136 / 0
 worst transition, slow (ns)                    1.344                   0.889
 pins over 0.9 ns, slow                         469                     0
 loops' setup WNS, slow (ns)                    +0.436                  +0.443
-standard cells added / resized / moved         n/a                     232 / 89 / 0
-standard cells touched (share, budget 3,856)   n/a                     321 (0.33%)
+standard cells added / resized / moved         n/a                     228 / 89 / 0
+standard cells touched (share, budget 3,856)   n/a                     317 (0.33%)
 hold buffers (cells, um2, share of cell area)  2,094, 34,194, 2.20%    2,110, 34,456, 2.21%
 hold buffers added by the ECO (cells, um2)     n/a                     16, 261.3
 =============================================  ======================  ======================
 
-The 232 added cells are 184 buffers, 16 hold buffers and 32 antenna
+The 228 added cells are 184 buffers, 16 hold buffers and 28 antenna
 diodes. Sign-off's frozen figures are 200 added, 89 resized, 45 moved and
-974 nets rerouted. They leave the diodes out, and they count as moved the
+972 nets rerouted. They leave the diodes out, and they count as moved the
 45 resized cells that legalization shifted, which the own check counts
-once, as resized. The own checks (``flow/check_eco.sh``) passed on the
-result, and the 4,000 resized and 12,000 added cells, moved macro and
-extra Metal1 and Metal5 grid wires of ``flow/check_eco_fault.sh`` made
-each of them fail.
+once, as resized. ``make eco-checks-fault`` showed every own check failing
+on a copy with 4,000 resized and 12,000 added cells, a moved macro and an
+extra grid wire on Metal1 and on Metal5.
 
 5. Not run or not checked
 -------------------------
 
-The first two rounds ran under ``make eco`` with two rounds and without the
-antenna buffers, and the third round, fill and GDS were run by hand with
-the same commands after those were added. A clean ``make eco`` with the
-committed scripts was started on the same base. Power, IR drop, the
-bench, gate simulation, coverage, mutants and the rtl check were not run
-on the ECO, and the full ``signoff run`` was not made. Sign-off's frozen check holds only
-TopMetal1 as a layer: Metal5 carries signal wires too, and the first round
-changed 199 of them, so the grid's own special wires on Metal1, Metal5 and
-TopMetal1 are held by the own check instead.
+Power, IR drop, the bench, gate simulation, coverage, mutants and the rtl
+check were not run on the ECO, DRC and LVS were run on the first run only,
+and the full ``signoff run`` was not made. Sign-off's frozen check holds
+only TopMetal1 as a layer: Metal5 carries signal wires too, and the first
+round changed 199 of them, so the grid's own special wires on Metal1,
+Metal5 and TopMetal1 are held by the own check instead. Every figure here
+is from the development base.

@@ -53,19 +53,19 @@ keep   = ["logic", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1"]
 reason = "the ECO adds and sizes buffers on the signed-off routed database; macros, pins, the power grid and the clock tree stay"
 
-# At most 4% of the base's 96,417 standard cells (fill aside) are added,
-# resized or moved, which is 3,856. The sum is held by the ECO's own check.
+# At most 4% of the base's 96,385 standard cells (fill aside) are added,
+# resized or moved, which is 3,855. The sum is held by the ECO's own check.
 [[goal]]
 figure = "cells_added"
-max = 3856
+max = 3855
 
 [[goal]]
 figure = "cells_resized"
-max = 3856
+max = 3855
 
 [[goal]]
 figure = "cells_moved"
-max = 3856
+max = 3855
 
 [[goal]]
 figure = "cells_removed"
