@@ -6,7 +6,7 @@ SIGNOFF := signoff run signoff/dill_det.toml
 FLOW    := $(MAKE) --no-print-directory -f flow/Makefile
 
 .PHONY: test goals synth floorplan gplace place cts grt route final gds checks check-floorplan check-floorplan-fault \
-        signoff-early signoff check-clocks check-clocks-fault scan-shift scan-shift-fault reset-x reset-x-netlist reset-x-fault \
+        signoff-early signoff release check-clocks check-clocks-fault scan-shift scan-shift-fault reset-x reset-x-netlist reset-x-fault \
         rtl-equiv rtl-equiv-fault clock-gates clock-gates-fault own-checks
 
 test:
@@ -104,13 +104,29 @@ signoff-early: place
 	$(SIGNOFF) --early build/dill_det/4_place.odb
 
 # Both revisions to GDS, both sign-off runs, the own checks and the
-# hand-off views, all of which run even when one fails.
-signoff: final eco
+# hand-off views, all of which run even when one fails. The base revision's
+# sign-off runs beside the ECO and the ECO's sign-off (SIGNOFF_JOBS cores
+# each), with its lines in build/signoff_base.log.
+SIGNOFF_JOBS ?= 6
+
+signoff: final
 	@status=0; \
-	$(SIGNOFF) || status=1; \
-	signoff run signoff/dill_det_eco.toml || status=1; \
+	( $(SIGNOFF) -j $(SIGNOFF_JOBS) >build/signoff_base.log 2>&1 ) & base=$$!; \
+	{ $(MAKE) --no-print-directory eco && signoff run signoff/dill_det_eco.toml -j $(SIGNOFF_JOBS); } || status=1; \
+	wait $$base || status=1; \
+	echo "--- base revision sign-off (build/signoff_base.log)"; cat build/signoff_base.log; \
 	$(MAKE) --no-print-directory -k own-checks eco-checks eco-checks-fault || status=1; \
 	$(MAKE) --no-print-directory -k handoff handoff-check handoff-check-fault || status=1; \
+	exit $$status
+
+# Both configurations with the release bars (nothing may be open), on the
+# databases that make signoff built.
+release:
+	@status=0; \
+	( $(SIGNOFF) --release -j $(SIGNOFF_JOBS) --out build/release/dill_det >build/release_base.log 2>&1 ) & base=$$!; \
+	signoff run signoff/dill_det_eco.toml --release -j $(SIGNOFF_JOBS) --out build/release/dill_det_eco || status=1; \
+	wait $$base || status=1; \
+	echo "--- base revision release run (build/release_base.log)"; cat build/release_base.log; \
 	exit $$status
 
 include flow/picture.mk

@@ -79,7 +79,7 @@ repair: $(call after,route)
 
 final: $(call after,repair)
 	@$(STAGE) final $(BUILD)/8_final.odb \
-	  -- $(BUILD)/7_repair.odb $(COMMON) $(LIB)/final.tcl \
+	  -- $(BUILD)/7_repair.odb $(COMMON) $(LIB)/final.tcl $(LIB)/lone_fill.tcl \
 	  -- $(OPENROAD) $(LIB)/final.tcl
 	@$(STAGE) gds $(BUILD)/8_final.gds \
 	  -- $(BUILD)/8_final.odb $(LIB)/gds.sh \

@@ -47,7 +47,7 @@ eco: $(ECO_AFTER)
 	done
 	@$(ECO_ENV) ECO_START=$(ECO_BUILD)/eco_$(lastword $(ECO_ROUNDS)).odb FLOW_BUILD=$(ECO_BUILD) \
 	  $(ECO_STAGE) eco_final $(ECO_BUILD)/8_final.odb \
-	  -- $(ECO_BUILD)/eco_$(lastword $(ECO_ROUNDS)).odb flow/dill_det/setup.tcl flow/lib/common.tcl flow/lib/eco_final.tcl \
+	  -- $(ECO_BUILD)/eco_$(lastword $(ECO_ROUNDS)).odb flow/dill_det/setup.tcl flow/lib/common.tcl flow/lib/eco_final.tcl flow/lib/lone_fill.tcl \
 	  -- $(ECO_OPENROAD) flow/lib/eco_final.tcl
 	@FLOW_BUILD=$(ECO_BUILD) $(ECO_STAGE) eco_gds $(ECO_BUILD)/8_final.gds \
 	  -- $(ECO_BUILD)/8_final.odb flow/lib/gds.sh \

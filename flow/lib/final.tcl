@@ -9,32 +9,9 @@ load_stage 7_repair
 # are closed with plain fill cells only.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# ----------------------------------------------------------------------------
-# Lone one-site fill
-# ----------------------------------------------------------------------------
-
-# Beside an east SRAM, a row that only the pin-side keep-out covers keeps
-# one free site at the core edge, and it gets a fill_1 with no neighbour.
-# That cell's pSD tie strip (0.62 x 0.36 um) stays below the 0.25 um2 of
-# pSD.k unless the row sharing its ground rail has a cell there, so every
-# fill_1 alone in its row is removed and the site left empty.
-foreach inst [[block] getInsts] {
-  set box [$inst getBBox]
-  set cell_start([$box yMin],[$box xMin]) 1
-  set cell_end([$box yMin],[$box xMax]) 1
-}
-set lone_fills 0
-foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_fill_1"} continue
-  set box [$inst getBBox]
-  set y [$box yMin]
-  if {[info exists cell_end($y,[$box xMin])] || [info exists cell_start($y,[$box xMax])]} continue
-  puts [format "final: %s alone at (%.2f, %.2f), removed" [$inst getName] \
-    [microns [$box xMin]] [microns $y]]
-  odb::dbInst_destroy $inst
-  incr lone_fills
-}
-puts "final: $lone_fills lone fill_1 cells removed"
+# Lone one-site fill cells would break pSD.k (lone_fill.tcl)
+source flow/lib/lone_fill.tcl
+remove_lone_fills final
 
 check_placement -verbose
 
