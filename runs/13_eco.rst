@@ -11,8 +11,8 @@ what misses, and routes the changed nets again. The run used 4 threads.
 The ECO scripts changed while this run went on: they were taken from the
 working tree from 19:04 on, and their final form was committed at 700dff1
 and f957106. The stage hashes no longer match, so the committed scripts
-have not yet produced this database, and a rerun of ``make eco`` on the
-committed scripts is open.
+have not yet produced this database. The rerun of ``make eco`` on the
+committed scripts is record 15.
 
 Rounds
 ------

@@ -22,27 +22,29 @@ at the slow, typical and fast corners, on sign-off's extraction.
 
 | Target                                   | Limit (base / ECO)        | Base                     | ECO                      |
 |------------------------------------------|---------------------------|--------------------------|--------------------------|
-| longest pass (`bench_pass_cycles`)       | at most 640 cycles        | 624                      | same RTL                 |
-| throughput at P = 8                      | at least 40 Mb/s          | 40.52                    | same RTL                 |
+| longest pass (`bench_pass_cycles`)       | at most 640 cycles        | 624                      | 624 (same RTL)           |
+| throughput at P = 8                      | at least 40 Mb/s          | 40.52                    | 40.52 (same RTL)         |
 | line and branch coverage                 | 90% each                  | 99.8%, 99.3%             | same RTL                 |
 | mutants, all and control logic           | 26 of 30, 14 of 20        | 28 of 30, 18 of 20       | same RTL                 |
-| setup slack, slow                        | at least 0                | +0.051 ns                | +0.058 ns              |
-| hold slack, worst corner                 | at least 0 with 0.04 / 0.06 ns | +0.040 ns (fast)    | +0.021 ns (fast)               |
-| transition on core nets, slow            | 1.2 / 0.9 ns              | 1.110 ns, 1 pin over 0.9 | no pin over 0.9 ns               |
-| load on core nets and SRAM pins          | Liberty limits            | no miss                  | no miss               |
-| clock pin transition, typical            | at most 150 ps            | 59 ps (no miss)          | tree frozen              |
+| setup slack, slow                        | at least 0                | +0.051 ns                | +0.058 ns                |
+| hold slack, worst corner                 | at least 0 with 0.04 / 0.06 ns | +0.040 ns (fast)    | +0.021 ns (fast)         |
+| transition on core nets, slow            | 1.2 / 0.9 ns              | 1.110 ns, 1 pin over 0.9 | 0.841 ns, no pin over 0.9 |
+| load on core nets and SRAM pins          | Liberty limits            | no miss                  | no miss                  |
+| clock pin transition, typical            | at most 150 ps            | 59 ps (no miss)          | 59 ps, tree frozen       |
 | SRAM clock advance, slow (own check)     | 0.75 to 1.25 ns           | 0.993 to 1.188 ns        | tree frozen              |
-| LVS, routing, antennas, IR drop, gate simulation | pass              | pass                     | routing, antenna pass; the rest not run               |
-| DRC (kit deck)                           | no marker                 | 0 markers               | not run                |
-| instances touched by the ECO             | at most 4%                | n/a                      | 83 of 96,385 (0.09%)              |
-| hold buffers                             | at most 10% of cell area  | n/a                      | +0.021 ns (fast)BUF            |
-| outline, die                             | 1.6:1, 5,848,000 to 5,848,400 um2 | 3,057.60 x 1,912.68 um | frozen          |
-| standard cells                           | about 32,000              | 77,027 synthesized       | 54 added, 25 resized              |
-| sign-off                                 | SIGNOFF PASS              | SIGNOFF OPEN (rtl, a command fault)           | partial run, not signed off            |
+| LVS, routing, antennas, IR drop, gate simulation | pass              | pass                     | pass                 |
+| DRC (kit deck)                           | no marker                 | 0 markers                | 0 markers                  |
+| instances touched by the ECO             | at most 4%                | n/a                      | 82 of 96,385 (0.09%)     |
+| hold buffers                             | at most 10% of cell area  | n/a                      | 1.85% (1 added by the ECO) |
+| outline, die                             | 1.6:1, 5,848,000 to 5,848,400 um2 | 3,057.60 x 1,912.68 um | frozen              |
+| standard cells                           | about 32,000              | 77,027 synthesized       | 57 added, 25 resized     |
+| sign-off                                 | SIGNOFF PASS              | SIGNOFF OPEN (rtl, a command fault) | SIGNOFF FAIL (rtl, record; see State) |
 
-Base figures: record `runs/11_base_closure`, commit 9187902. ECO figures:
-record `runs/13_eco`, scripts of 700dff1 and f957106 (the record says how). The testbench figures come from the
-base's whole sign-off run on the same RTL.
+All figures are from one `make signoff` on a clean checkout of commit
+2a5d123 (record `runs/16_clean_signoff`), which rebuilt the base and ECO
+databases of records 11 and 15 bit for bit. ECO timing, transition and
+cell counts: record `runs/15_eco_signoff`, same commit. The testbench
+figures come from the base's sign-off run on the same RTL.
 
 ## State
 
@@ -50,31 +52,47 @@ The RTL is frozen at commit 7f1381c. One change followed, with the rtl
 report as its reason: the extrinsic block buffer, written by four
 processes, got one register per half (record 11).
 
-Base revision. The whole flow ran again on the fixed outline of 3,057.60 x
-1,912.68 um, and the whole `signoff run signoff/dill_det.toml` on its
-`8_final` ended SIGNOFF OPEN: 29 checks passed, DRC, LVS, gate simulation,
-slack, transition and clock slew among them, and the only open item is
-the rtl check's register pairing. That item is listed in
-`signoff/pending` as a fault of the command, because Yosys proves the four
-units concerned equal to their RTL (`make rtl-equiv`, in CI). The project's
-own checks pass on this database (clock check with SRAM advance 0.993 to
-1.188 ns, scan shift, four-state reset, floorplan, unit equivalence and
-clock-gate rules, each with its failing run). The base revision is not
-signed off, since only SIGNOFF PASS signs it off. `make signoff` has not
-been run from one clean checkout; the stages were built in one build
-folder from the committed files.
+`make signoff` ran once from a clean checkout (commit 2a5d123, empty build
+folder; record 16). The base's flow took 90 minutes and rebuilt the
+database of record 11 bit for bit.
+
+Base revision. The whole `signoff run signoff/dill_det.toml` ended
+SIGNOFF OPEN: 28 checks passed, DRC, LVS, gate simulation, slack,
+transition and clock slew among them, and the only open item is the rtl
+check's register pairing (the lock check was N/A, since the clone stood
+outside the project's folder; it passes in the project's folder). That
+item is listed in `signoff/pending` as a fault of the command, because
+Yosys proves the four units concerned equal to their RTL
+(`make rtl-equiv`, in CI); a new run of the check with sign-off 1.6d gave
+the same 697 registers. The base revision is not signed off, since only
+SIGNOFF PASS signs it off.
 
 ECO revision. `make eco` took the base database through three ECO rounds,
-fill and GDS, touching 83 instances. Sign-off's frozen, equiv, slack,
-electrical, clocks, routing and antenna checks pass on it, with hold at
-+0.021 ns under 0.06 ns of uncertainty and no core pin over 0.9 ns. Its
-whole sign-off run, DRC and LVS included, has not been run, so it is not
-signed off (record 13).
+fill and GDS, touching 82 instances (0.09%), with one hold cell (record
+15). Its whole `signoff run signoff/dill_det_eco.toml` in the same clean
+run passed 28 checks, DRC, LVS, gate simulation, IR drop, frozen, equiv,
+slack and transition among them, and ended SIGNOFF FAIL on two items: the
+rtl check's register pairing, the same 697 registers as the base, for
+which the commit had no pending row under the ECO's name, and the record
+check, for which the commit had no ECO figures in `runs/signoff.csv`. The
+pending row (a fault of the command, as in the base) and the figures were
+committed after that run; no whole ECO sign-off has run since, so the ECO
+revision is not signed off.
 
-Hand-off views of the base (`make handoff-base`) were built and pass the
-port check; those of the ECO revision were not built. Release 1.0 is not
-declared, because neither revision has been through `make signoff` from a
-clean checkout.
+The project's own checks and the ECO's budget checks pass in the same
+run, each with its failing run: SRAM advance 0.993 to 1.188 ns, scan
+shift, four-state reset, floorplan, unit equivalence, clock-gate rules;
+82 instances touched of at most 3,855, hold buffers 1.85% of the cell
+area, macros and the Metal1 and Metal5 grid unchanged.
+
+`make handoff` in the same run built the GDS, LEF, Liberty (one session
+a corner), SPEF, netlists and SDC of both revisions, and the port check
+passed on both, its corrupted copies failing. The whole `make signoff`
+took 257 minutes.
+
+Release 1.0 is not declared: `signoff run --release` (`make release`) has
+not been run on either configuration, and the ECO revision's whole
+sign-off has not run with its pending row and recorded figures.
 
 The block holds about 2.4 times the planned 32,000 cells; the
 specification's size section gives the units and an estimate for the
@@ -137,7 +155,8 @@ and GNU make, with the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make handoff`          | GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of each revision, with the port check |
 | `make own-checks`       | the project's own checks (scan shift, four-state reset, clocks and SRAM advance, floorplan, unit equivalence, clock-gate idle rules), each with a run that must fail |
 | `make eco-checks`       | the ECO's own budget checks (instances touched, hold-buffer area, macros and grid unchanged), with `eco-checks-fault` |
-| `make signoff`          | both revisions to GDS, both sign-off runs, the own checks and the hand-off views (hours) |
+| `make signoff`          | both revisions to GDS, both sign-off runs, the own checks and the hand-off views (about 4 hours on 15 cores) |
+| `make release`          | both sign-off runs again with the release bars (`--release`), on the databases that `make signoff` built |
 | `make unit-picture`     | the placement picture by unit                                          |
 
 `.ci/run` installs missing packages, then runs the test command, the flow
@@ -146,8 +165,9 @@ clock checks' fault runs, the four-state reset check, the unit equivalence
 check and the clock-gate check, each with its fault run.
 
 Sign-off's rtl check cannot pair the registers that synthesis merged in
-four units, so that item stands in `signoff/pending` as a fault of the
-command, and `make rtl-equiv` (Yosys, per unit) stands in for it.
+four units, so that item stands in `signoff/pending` for both revisions as
+a fault of the command, and `make rtl-equiv` (Yosys, per unit) stands in
+for it.
 
 ## Documents
 
