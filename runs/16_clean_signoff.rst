@@ -164,9 +164,12 @@ Two items failed, and neither is a fault of the layout:
   ``runs/signoff.csv``. They were recorded from the same database (record
   15) while this run went on, and equal this run's figures.
 
-The pending list therefore changed after this run, and no whole ECO
-sign-off has run since with the new row and figures. The ECO revision is
-not signed off.
+On the same database (record 15's build folder) after those commits, the
+rtl check alone ended OPEN on the new row (``--only rtl``, 280 s, the same
+697 registers), and the record check passed on the figures it compared
+(``--only size,record``). The pending list therefore changed after this
+run, and no whole ECO sign-off has run since with the new row and
+figures. The ECO revision is not signed off.
 
 Own checks
 ----------
