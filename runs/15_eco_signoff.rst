@@ -76,6 +76,10 @@ instances added / resized / moved        n/a                 57 / 25 / 0
 hold-buffer area and share               28,887 um2, 1.85%   28,903 um2, 1.85%
 =======================================  ==================  ==================
 
+The base's hold-buffer area is the own check's 28,903.4 um2 less the
+16.3 um2 that the ECO added; the check itself reads only the ECO database's
+hold buffers.
+
 In shift mode setup is +6.736 ns at slow and hold +0.021 ns at fast on the
 ECO, and no pin is over 0.9 ns.
 

@@ -40,11 +40,17 @@ at the slow, typical and fast corners, on sign-off's extraction.
 | standard cells                           | about 32,000              | 77,027 synthesized       | 57 added, 25 resized     |
 | sign-off                                 | SIGNOFF PASS              | SIGNOFF OPEN (rtl, a command fault) | SIGNOFF FAIL (rtl, record; see State) |
 
-All figures are from one `make signoff` on a clean checkout of commit
-2a5d123 (record `runs/16_clean_signoff`), which rebuilt the base and ECO
-databases of records 11 and 15 bit for bit. ECO timing, transition and
-cell counts: record `runs/15_eco_signoff`, same commit. The testbench
-figures come from the base's sign-off run on the same RTL.
+The figures are from one `make signoff` on a clean checkout of commit
+2a5d123 (record `runs/16_clean_signoff`): sign-off's figures and verdicts,
+the own checks (SRAM advance, ECO budget checks) and the clock pin slew
+(58.9 and 59.0 ps). That run rebuilt the base and ECO databases of records
+11 and 15 bit for bit, and three figures come from those records on the
+same databases: the base's worst core transition (1.110 ns, record
+`runs/11_base_closure`, commit 9187902) and the ECO's worst core
+transition and cells added and resized (0.841 ns, 57 and 25, record
+`runs/15_eco_signoff`, commit 2a5d123, `make eco-reports` and
+`make eco-checks`). The testbench figures come from the base's sign-off
+run on the same RTL.
 
 ## State
 
