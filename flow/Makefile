@@ -67,14 +67,14 @@ repair: $(call after,route)
 	  -- $(LIB)/route_parasitics.sh 7_route $(BUILD)/route_spef_1
 	@REPAIR_START=7_route REPAIR_RESULT=7_repair_1 REPAIR_SPEF_DIR=$(BUILD)/route_spef_1 \
 	  $(STAGE) repair_1 $(BUILD)/7_repair_1.odb \
-	  -- $(BUILD)/7_route.odb $(BUILD)/route_spef_1/slow_1p08V_125C.spef $(COMMON) $(LIB)/scan.tcl $(LIB)/route_repair.tcl \
+	  -- $(BUILD)/7_route.odb $(BUILD)/route_spef_1/slow_1p08V_125C.spef $(COMMON) $(LIB)/scan.tcl $(LIB)/net_wires.tcl $(LIB)/route_repair.tcl \
 	  -- $(OPENROAD) $(LIB)/route_repair.tcl
 	@$(STAGE) parasitics_2 $(BUILD)/route_spef_2/slow_1p08V_125C.spef \
 	  -- $(BUILD)/7_repair_1.odb signoff/dill_det.toml signoff/dill_det.limits.toml $(LIB)/route_parasitics.sh \
 	  -- $(LIB)/route_parasitics.sh 7_repair_1 $(BUILD)/route_spef_2
 	@REPAIR_START=7_repair_1 REPAIR_RESULT=7_repair REPAIR_SPEF_DIR=$(BUILD)/route_spef_2 \
 	  $(STAGE) repair $(BUILD)/7_repair.odb \
-	  -- $(BUILD)/7_repair_1.odb $(BUILD)/route_spef_2/slow_1p08V_125C.spef $(COMMON) $(LIB)/scan.tcl $(LIB)/route_repair.tcl \
+	  -- $(BUILD)/7_repair_1.odb $(BUILD)/route_spef_2/slow_1p08V_125C.spef $(COMMON) $(LIB)/scan.tcl $(LIB)/net_wires.tcl $(LIB)/route_repair.tcl \
 	  -- $(OPENROAD) $(LIB)/route_repair.tcl
 
 final: $(call after,repair)

@@ -18,26 +18,9 @@ proc fail {message} {
   incr failures
 }
 
-foreach file [list $design_file {*}[expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]] {
-  if {![file exists $file]} {
-    puts "FAIL missing $file"
-    exit 1
-  }
-}
-
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
-}
-foreach lib [set ${corner}_libs] {
-  read_liberty $lib
-}
-read_db $design_file
-set ::clock_tree_built 1
-foreach sdc $sdc_func {
-  read_sdc $sdc
-}
+require_files [list $design_file {*}[expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]]
+read_kit [set ${corner}_libs]
+read_routed $design_file
 source $platform_dir/setRC.tcl
 if {[info exists ::env(CHECK_SPEF)]} {
   read_spef $::env(CHECK_SPEF)

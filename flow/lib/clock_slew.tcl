@@ -13,31 +13,13 @@ set design_file $::env(SLEW_DESIGN)
 set corner      $::env(SLEW_CORNER)
 set spef        [expr {[info exists ::env(SLEW_SPEF)] ? $::env(SLEW_SPEF) : ""}]
 
-foreach file [list $design_file {*}$spef] {
-  if {![file exists $file]} {
-    puts "FAIL missing $file"
-    exit 1
-  }
-}
-
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
-}
+require_files [list $design_file {*}$spef]
 if {$corner eq "typ"} {
-  set libs [corner_libs typ_1p20V_25C typ_1p20V_25C]
+  read_kit [corner_libs typ_1p20V_25C typ_1p20V_25C]
 } else {
-  set libs [set ${corner}_libs]
+  read_kit [set ${corner}_libs]
 }
-foreach lib $libs {
-  read_liberty $lib
-}
-read_db $design_file
-set ::clock_tree_built 1
-foreach sdc $sdc_func {
-  read_sdc $sdc
-}
+read_routed $design_file
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer Metal4
 if {$spef ne ""} {

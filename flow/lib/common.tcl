@@ -9,15 +9,51 @@ set_thread_count $threads
 # Views
 # ----------------------------------------------------------------------------
 
-# With corners named, each gets its own Liberty set; otherwise the slow
-# corner alone is read.
-proc read_views {{corners {}}} {
-  global tech_lef cell_lef macro_lefs slow_libs fast_libs
+# The kit's LEF and the SRAMs' abstracts.
+proc read_lefs {} {
+  global tech_lef cell_lef macro_lefs
   read_lef $tech_lef
   read_lef $cell_lef
   foreach lef $macro_lefs {
     read_lef $lef
   }
+}
+
+# The LEF views and one Liberty set, with no corners defined: for a
+# session that judges one corner alone.
+proc read_kit {libs} {
+  read_lefs
+  foreach lib $libs {
+    read_liberty $lib
+  }
+}
+
+# A report script stops with FAIL when one of its inputs is missing.
+proc require_files {files} {
+  foreach file $files {
+    if {![file exists $file]} {
+      puts "FAIL missing $file"
+      exit 1
+    }
+  }
+}
+
+# A database with its clock tree built, in functional mode as sign-off
+# reads it.
+proc read_routed {database} {
+  global sdc_func
+  read_db $database
+  set ::clock_tree_built 1
+  foreach sdc $sdc_func {
+    read_sdc $sdc
+  }
+}
+
+# With corners named, each gets its own Liberty set; otherwise the slow
+# corner alone is read.
+proc read_views {{corners {}}} {
+  global slow_libs fast_libs
+  read_lefs
   if {![llength $corners]} {
     foreach lib $slow_libs {
       read_liberty $lib

@@ -11,14 +11,7 @@ set corner   $::env(ECO_REPORT_CORNER)
 set mode     $::env(ECO_REPORT_MODE)
 set report   $::env(ECO_REPORT_OUT)
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
-}
-foreach lib [set ${corner}_libs] {
-  read_liberty $lib
-}
+read_kit [set ${corner}_libs]
 read_db $database
 set ::clock_tree_built 1
 read_sdc constraints/eco/dill_det_$mode.sdc

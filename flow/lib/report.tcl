@@ -12,14 +12,7 @@ set corner     $::env(REPORT_CORNER)
 set parasitics $::env(REPORT_PARASITICS)
 set report     $build_dir/reports/${stage}_$corner.txt
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
-}
-foreach lib [set ${corner}_libs] {
-  read_liberty $lib
-}
+read_kit [set ${corner}_libs]
 read_db $build_dir/$stage.odb
 set ::clock_tree_built [expr {$parasitics ne "placement" || [string match {[5-9]_*} $stage]}]
 foreach sdc $sdc_func {

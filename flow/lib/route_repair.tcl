@@ -39,25 +39,10 @@ set_wire_rc -signal -resistance [expr {1.3 * 2.07259e-3}] -capacitance [expr {1.
 # Repair
 # ----------------------------------------------------------------------------
 
-# Each net's pins, with their cells' masters, places and orientations. A
-# net is routed again whenever this changes.
-proc net_state {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return [lsort $pins]
-}
+source flow/lib/net_wires.tcl
 
 remove_fillers
-set before [dict create]
-foreach net [[block] getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK}} {
-    dict set before [$net getName] [net_state $net]
-  }
-}
+set before [net_states]
 set masters [dict create]
 foreach inst [[block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -163,16 +148,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-set touched 0
-foreach net [[block] getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr touched
-}
+set touched [clear_changed_wires $before]
 puts "route_repair: $touched nets routed again"
 global_route -end_incremental
 report_state "repaired, estimated wires"

@@ -8,25 +8,9 @@
 
 source flow/lib/common.tcl
 
-foreach file [list $::env(COUNT_DESIGN) $::env(COUNT_SPEF)] {
-  if {![file exists $file]} {
-    puts "FAIL missing $file"
-    exit 1
-  }
-}
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
-}
-foreach lib $slow_libs {
-  read_liberty $lib
-}
-read_db $::env(COUNT_DESIGN)
-set ::clock_tree_built 1
-foreach sdc $sdc_func {
-  read_sdc $sdc
-}
+require_files [list $::env(COUNT_DESIGN) $::env(COUNT_SPEF)]
+read_kit $slow_libs
+read_routed $::env(COUNT_DESIGN)
 read_spef $::env(COUNT_SPEF)
 
 set_max_transition 0.9 [current_design]
