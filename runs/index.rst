@@ -5,9 +5,9 @@ Each run that decided something has a record in this folder, and the table
 below lists them with their main figures at the stage they reached. Timing
 is at the slow corner for setup and at the fast corner for hold, with the
 flow's own parasitics unless the record says otherwise. The DRC column
-counts the router's violations. Record 16 holds both revisions; its row
-gives the base's figures, and the ECO's are those of record 15, whose
-database it rebuilt bit for bit.
+counts the router's violations. Records 16 and 17 hold both revisions; their
+rows give the base's figures, and the ECO's are those of record 15, whose
+database record 16 rebuilt bit for bit.
 
 =========================== =========== ========= ========= ========= ========== ===== =============
 Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   area (um2)
@@ -28,6 +28,7 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 `14_eco_dev`_               sign-off    n/a       n/a       +0.028    0          n/a   n/a
 `15_eco_signoff`_           sign-off    +0.058    0         +0.021    0          0     1,558,461
 `16_clean_signoff`_         sign-off    +0.051    0         +0.040    0          0     1,557,400
+`17_release_runs`_          release     +0.051    0         +0.040    0          0     1,557,400
 =========================== =========== ========= ========= ========= ========== ===== =============
 
 .. _01_first_place: 01_first_place.rst
@@ -46,3 +47,4 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 .. _14_eco_dev: 14_eco_dev.rst
 .. _15_eco_signoff: 15_eco_signoff.rst
 .. _16_clean_signoff: 16_clean_signoff.rst
+.. _17_release_runs: 17_release_runs.rst
