@@ -70,8 +70,9 @@ reset-x-fault:
 	fi
 	@echo "reset-x-fault: the run without a reset fails, as it must"
 
-# Unit netlists against their RTL in Yosys. This stands in for sign-off's
-# rtl check on four units, whose register pairing fails there (signoff/pending).
+# Unit netlists against their RTL in Yosys, for the four units whose
+# registers synthesis merged. Sign-off's rtl check pairs those units only
+# with the [[retimed]] table of the configurations; this proof needs none.
 rtl-equiv:
 	@tests/rtl_equiv/run.sh
 
