@@ -1,11 +1,15 @@
 Runs
 ====
 
+Release 1.0 is commit 7ecba23: record 20 is its ``make signoff`` from a
+clean checkout, SIGNOFF PASS for both revisions, and record 19 its
+release runs, SIGNOFF PASS on both configurations.
+
 Each run that decided something has a record in this folder, and the table
 below lists them with their main figures at the stage they reached. Timing
 is at the slow corner for setup and at the fast corner for hold, with the
 flow's own parasitics unless the record says otherwise. The DRC column
-counts the router's violations. Records 16, 17 and 19 hold both revisions; their
+counts the router's violations. Records 16, 17, 19 and 20 hold both revisions; their
 rows give the base's figures, and the ECO's are those of record 15, whose
 database record 16 rebuilt bit for bit.
 
@@ -31,6 +35,7 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 `17_release_runs`_          release     +0.051    0         +0.040    0          0     1,557,400
 `18_rtl_retimed`_           rtl check   n/a       n/a       n/a       n/a        n/a   n/a
 `19_release_pass`_          release     +0.051    0         +0.040    0          0     1,557,400
+`20_clean_signoff`_         sign-off    +0.051    0         +0.040    0          0     1,557,400
 =========================== =========== ========= ========= ========= ========== ===== =============
 
 .. _01_first_place: 01_first_place.rst
@@ -52,3 +57,4 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 .. _17_release_runs: 17_release_runs.rst
 .. _18_rtl_retimed: 18_rtl_retimed.rst
 .. _19_release_pass: 19_release_pass.rst
+.. _20_clean_signoff: 20_clean_signoff.rst

@@ -10,6 +10,16 @@ codeword. Two codewords are in flight while a third arrives. The block holds
 
 ![routed dill_det, base revision](runs/route_base.png)
 
+## Release 1.0
+
+Release 1.0 is commit 7ecba23, and both revisions are signed off. One
+`make signoff` from a clean checkout (record `runs/20_clean_signoff`)
+ended SIGNOFF PASS for the base and for the ECO revision, and every own
+check, ECO budget check and hand-off check in it passed, each with its
+failing run. `signoff run --release` ended SIGNOFF PASS on both
+configurations on the same databases (record `runs/19_release_pass`).
+`signoff/pending` is empty.
+
 ## Targets and results
 
 Two revisions are delivered. The base revision serves the engineering
@@ -38,19 +48,20 @@ at the slow, typical and fast corners, on sign-off's extraction.
 | hold buffers                             | at most 10% of cell area  | n/a                      | 1.85% (1 added by the ECO) |
 | outline, die                             | 1.6:1, 5,848,000 to 5,848,400 um2 | 3,057.60 x 1,912.68 um | frozen              |
 | standard cells                           | about 32,000              | 77,027 synthesized       | 57 added, 25 resized     |
-| sign-off                                 | SIGNOFF PASS              | SIGNOFF OPEN (rtl, a command fault) | SIGNOFF FAIL (rtl, record; see State) |
+| sign-off, `make signoff` and `--release` | SIGNOFF PASS              | SIGNOFF PASS             | SIGNOFF PASS             |
 
-The figures are from one `make signoff` on a clean checkout of commit
-2a5d123 (record `runs/16_clean_signoff`): sign-off's figures and verdicts,
-the own checks (SRAM advance, ECO budget checks) and the clock pin slew
-(58.9 and 59.0 ps). That run rebuilt the base and ECO databases of records
-11 and 15 bit for bit, and three figures come from those records on the
-same databases: the base's worst core transition (1.110 ns, record
-`runs/11_base_closure`, commit 9187902) and the ECO's worst core
-transition and cells added and resized (0.841 ns, 57 and 25, record
-`runs/15_eco_signoff`, commit 2a5d123, `make eco-reports` and
-`make eco-checks`). The testbench figures come from the base's sign-off
-run on the same RTL.
+The figures are from one `make signoff` on a clean checkout that ended at
+release commit 7ecba23 (record `runs/20_clean_signoff`): sign-off's
+figures and verdicts (the clock pin slew among them, 58.9 and 59.0 ps),
+the own checks (SRAM advance, ECO budget checks) and the hand-off views.
+That run rebuilt the base and ECO databases of records 11 and 15 bit for
+bit, as did the clean run of record 16 at commit 2a5d123, and two figures
+come from those records on the same databases: the base's worst core
+transition (1.110 ns, record `runs/11_base_closure`, commit 9187902) and
+the ECO's worst core transition and cells added and resized (0.841 ns, 57
+and 25, record `runs/15_eco_signoff`, commit 2a5d123, `make eco-reports`
+and `make eco-checks`). The testbench figures come from the base's
+sign-off run on the same RTL.
 
 ## State
 
@@ -58,32 +69,29 @@ The RTL is frozen at commit 7f1381c. One change followed, with the rtl
 report as its reason: the extrinsic block buffer, written by four
 processes, got one register per half (record 11).
 
-`make signoff` ran once from a clean checkout (commit 2a5d123, empty build
-folder; record 16). The base's flow took 90 minutes and rebuilt the
-database of record 11 bit for bit.
+`make signoff` ran from a clean checkout with an empty build folder
+(record 20). The clone was made at commit 0377294 and fast-forwarded to
+7ecba23 while the base's first repair stage ran; the commits between
+change the sign-off configurations, the pending list, a comment of the
+Makefile and the records, not the flow. The base's flow rebuilt the database of record 11 bit for bit.
 
 Base revision. The whole `signoff run signoff/dill_det.toml` ended
-SIGNOFF OPEN: 28 checks passed, DRC, LVS, gate simulation, slack,
-transition and clock slew among them, and the only open item is the rtl
-check's register pairing (the lock check was N/A, since the clone stood
-outside the project's folder; it passes in the project's folder). That
-item is listed in `signoff/pending` as a fault of the command, because
-Yosys proves the four units concerned equal to their RTL
-(`make rtl-equiv`, in CI); a new run of the check with sign-off 1.6d gave
-the same 697 registers. The base revision is not signed off, since only
-SIGNOFF PASS signs it off.
+SIGNOFF PASS: 30 checks passed, the lock, DRC (862 rules of the kit's
+deck, no marker), LVS, gate simulation, IR drop, slack, transition, clock
+slew and rtl among them. The rtl check passes with the `[[retimed]]` table
+of the configuration, which names the registers of which synthesis
+merged a bit with an equal register (record 18); without it the check left them unpaired and
+reported 697 registers, the item that `signoff/pending` held until then.
 
 ECO revision. `make eco` took the base database through three ECO rounds,
 fill and GDS, touching 82 instances (0.09%), with one hold cell (record
-15). Its whole `signoff run signoff/dill_det_eco.toml` in the same clean
-run passed 28 checks, DRC, LVS, gate simulation, IR drop, frozen, equiv,
-slack and transition among them, and ended SIGNOFF FAIL on two items: the
-rtl check's register pairing, the same 697 registers as the base, for
-which the commit had no pending row under the ECO's name, and the record
-check, for which the commit had no ECO figures in `runs/signoff.csv`. The
-pending row (a fault of the command, as in the base) and the figures were
-committed after that run; no whole ECO sign-off has run since, so the ECO
-revision is not signed off.
+15), and rebuilt the ECO database of record 15 bit for bit. Its whole
+`signoff run signoff/dill_det_eco.toml` ended SIGNOFF PASS: 31 checks
+passed, the lock, frozen (51 cells added, 25 resized, 14 moved, 260 nets
+routed again), equiv, rtl, DRC (862 rules, no marker), LVS, gate
+simulation, IR drop, slack at 0.06 ns of hold uncertainty and transition
+at 0.9 ns among them, and its figures equal those recorded in
+`runs/signoff.csv`.
 
 The project's own checks and the ECO's budget checks pass in the same
 run, each with its failing run: SRAM advance 0.993 to 1.188 ns, scan
@@ -94,11 +102,22 @@ area, macros and the Metal1 and Metal5 grid unchanged.
 `make handoff` in the same run built the GDS, LEF, Liberty (one session
 a corner), SPEF, netlists and SDC of both revisions, and the port check
 passed on both, its corrupted copies failing. The whole `make signoff`
-took 257 minutes.
+took 256 minutes, a stop of 7 minutes and 20 minutes of repeated base
+stages included (record 20).
 
-Release 1.0 is not declared: `signoff run --release` (`make release`) has
-not been run on either configuration, and the ECO revision's whole
-sign-off has not run with its pending row and recorded figures.
+`signoff run --release` on both configurations (`make release`'s two
+commands, on databases whose sign-off inputs equal this run's but for the
+GDS header dates) ended SIGNOFF PASS (record 19). At a release of over
+10,000 cells sign-off leaves the kit's extra DRC rules out; the normal
+runs above ran them. Neither kind of run checks density, which the
+configurations do not ask for.
+
+Known gaps, each written down in its record or in the verification notes:
+four mutants survive on sign-off's draw, with the reason that no port
+shows them; clock-gate activity is checked on the RTL only; the rtl
+check's table covers whole registers, so the unmerged bits of the listed
+registers are compared through what they feed, not paired; and 102
+of the rtl check's 37,130 compare points rest on its random runs.
 
 The block holds about 2.4 times the planned 32,000 cells; the
 specification's size section gives the units and an estimate for the
@@ -170,10 +189,10 @@ through detailed placement with the goals and sign-off's early checks, the floor
 clock checks' fault runs, the four-state reset check, the unit equivalence
 check and the clock-gate check, each with its fault run.
 
-Sign-off's rtl check cannot pair the registers that synthesis merged in
-four units, so that item stands in `signoff/pending` for both revisions as
-a fault of the command, and `make rtl-equiv` (Yosys, per unit) stands in
-for it.
+Sign-off's rtl check pairs the registers that synthesis merged in four
+units only with the `[[retimed]]` table of the configurations (record 18).
+`make rtl-equiv` (Yosys, per unit, in CI) proves the same four synthesized
+units against their RTL without such a table.
 
 ## Documents
 
