@@ -17,9 +17,11 @@ At 04:57:22, while the base's first repair stage ran, the clone was
 fast-forwarded (``git pull --ff-only``) to commit 7ecba23. The commits
 between change ``signoff/dill_det.toml`` and ``signoff/dill_det_eco.toml``
 (the ``[[retimed]]`` table of record 18), ``signoff/pending`` (emptied), a
-comment of the ``Makefile``, and ``runs/``. Of the flow's stages only the
-two parasitics stages read a sign-off configuration, and they extract
-with ``signoff run --only parasitics``, which the table does not enter.
+comment of the ``Makefile``, and ``runs/``. Of the base flow's stages only its
+two parasitics stages read a sign-off configuration; they extract with
+``signoff run --only parasitics``, which the table does not enter. The
+ECO's parasitics stages and the hand-off, which read the configurations
+too, ran after the fast-forward.
 The first parasitics stage had run with the old configuration, so when
 ``make eco`` called the base flow again it ran that stage and the first
 repair again (135 s and 1070 s); the repair's database came out the same,
