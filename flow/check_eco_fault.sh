@@ -27,6 +27,14 @@ for failure in "FAIL cells:" "FAIL hold:" "FAIL macros:" "FAIL grid: Metal1" "FA
     status=1
   fi
 done
+
+# The moved cells must show in the cell count.
+moved=$(sed -n 's/^eco_fault: moved \([0-9]*\) cells$/\1/p' "$work/fault.log")
+if [ -z "$moved" ] || ! grep -q "^eco_check: cells .*, $moved moved:" "$work/check/check.txt"; then
+  echo "check_eco_fault: the cell count does not show the ${moved:-0} moved cells" >&2
+  status=1
+fi
+grep '^eco_check: cells' "$work/check/check.txt"
 grep '^FAIL' "$work/check/check.txt"
 [ "$status" -eq 0 ] || exit 1
 echo "check_eco_fault: every check fails on the damaged copy, as it must"

@@ -150,9 +150,11 @@ The whole ``signoff run signoff/dill_det_eco.toml`` (about 01:44 to
     SIGNOFF FAIL dill_det_eco (not signed off): 28 passed; failed: rtl, record; not applicable: lock, rebuilt, levels, faults
 
 The frozen check's figures: 51 cells added, 0 removed, 25 resized, 14
-moved, 260 nets routed again (the own check counts 57 added, 25 resized, 0
-moved, because it counts buffers and moves differently; both are far
-inside the 4%).
+moved, 260 nets routed again. The own check counts 57 added, 25 resized
+and 0 moved, because it includes six antenna diodes that the frozen check
+leaves out and counts the 14 resized cells that legalization also moved
+as resized only, as an instance-by-instance comparison of the two
+databases shows (record 13). Both are far inside the 4%.
 
 Two items failed, and neither is a fault of the layout:
 

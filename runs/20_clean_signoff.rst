@@ -184,7 +184,11 @@ ECO) equal those of the release runs of record 19, but for the two GDS
 files, which differ only in their header dates.
 
 The frozen check's figures are those of record 16: 51 cells added, 0
-removed, 25 resized, 14 moved, 260 nets routed again. The DRC ran the
+removed, 25 resized, 14 moved, 260 nets routed again. The own check's 57
+added and 0 moved differ from them because it includes six antenna diodes
+that the frozen check leaves out and counts the 14 resized cells that
+legalization also moved as resized only, as an instance-by-instance
+comparison of the two databases shows (record 13). The DRC ran the
 same 862 rules, with no marker, and the clock pin slew at the typical
 corner is 58.963 ps at most (58.926 ps in the base).
 

@@ -46,6 +46,19 @@ foreach inst [$block getInsts] {
 }
 puts "eco_fault: resized $resized cells"
 
+# 4,000 cells moved by one site
+# The O21AI cells keep their master and none of them was resized by the ECO,
+# so the own check counts them as moved only. Alone they exceed the budget.
+set moved 0
+foreach inst [$block getInsts] {
+  if {$moved < 4000 && [[$inst getMaster] getName] eq "sg13g2_o21ai_1"} {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + round(0.48 * $dbu)}] $y
+    incr moved
+  }
+}
+puts "eco_fault: moved $moved cells"
+
 # 12,000 delay cells added
 set delay [$db findMaster sg13g2_dlygate4sd3_1]
 for {set index 0} {$index < 12000} {incr index} {

@@ -91,7 +91,11 @@ passed, the lock, frozen (51 cells added, 25 resized, 14 moved, 260 nets
 routed again), equiv, rtl, DRC (862 rules, no marker), LVS, gate
 simulation, IR drop, slack at 0.06 ns of hold uncertainty and transition
 at 0.9 ns among them, and its figures equal those recorded in
-`runs/signoff.csv`.
+`runs/signoff.csv`. The own check counts 57 cells added and 0 moved
+against the frozen check's 51 and 14, because it includes six antenna
+diodes that the frozen check leaves out and counts the 14 resized cells
+that legalization also moved as resized only, as an instance-by-instance
+comparison of the two databases shows (record 13).
 
 The project's own checks and the ECO's budget checks pass in the same
 run, each with its failing run: SRAM advance 0.993 to 1.188 ns, scan
