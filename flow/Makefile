@@ -3,15 +3,26 @@
 # ============================================================================
 # Run from the project root: make -f flow/Makefile STAGE
 
+# A block's settings folder, build folder, sign-off configuration and SDC
+# files. The defaults are the base revision's; flow/compact.mk sets the
+# derivative's.
+SELF     := $(firstword $(MAKEFILE_LIST))
 BUILD    ?= build/dill_det
+BLOCK    ?= flow/dill_det
+CONFIG   ?= signoff/dill_det.toml signoff/dill_det.limits.toml
 export FLOW_BUILD := $(BUILD)
-BLOCK    := flow/dill_det
+export FLOW_BLOCK := $(BLOCK)
+export FLOW_SIGNOFF := $(firstword $(CONFIG))
 LIB      := flow/lib
 STAGE    := $(LIB)/stage.sh
 OPENROAD := openroad -exit -no_init
 RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC      := $(wildcard constraints/*.sdc)
-COMMON   := $(BLOCK)/setup.tcl $(LIB)/common.tcl $(SDC)
+SDC      ?= $(wildcard constraints/*.sdc)
+# A block's settings files: the derivative's setup and floorplan read the
+# base's (flow/compact.mk).
+SETUP    ?= $(BLOCK)/setup.tcl
+PLAN     ?= $(BLOCK)/floorplan.tcl
+COMMON   := $(SETUP) $(LIB)/common.tcl $(SDC)
 
 .PHONY: synth floorplan gplace place cts grt route repair final gds reports checks check-floorplan check-floorplan-fault
 
@@ -19,15 +30,25 @@ COMMON   := $(BLOCK)/setup.tcl $(LIB)/common.tcl $(SDC)
 # the stages before it.
 after = $(if $(ALONE),,$(1))
 
+# With SYNTH_FROM set, the block takes that synthesized netlist as it is
+# (the derivative takes the base's, so that both have one netlist).
+ifeq ($(SYNTH_FROM),)
 synth:
 	@mkdir -p $(BUILD)/reports
 	@$(STAGE) synth $(BUILD)/1_synth.v \
 	  -- design.json $(RTL) $(BLOCK)/setup.tcl $(LIB)/synth.tcl $(LIB)/scan_map.v $(LIB)/abc.script \
 	  -- yosys -c $(LIB)/synth.tcl
+else
+synth:
+	@mkdir -p $(BUILD)/reports
+	@$(STAGE) synth $(BUILD)/1_synth.v \
+	  -- $(SYNTH_FROM) \
+	  -- cp $(SYNTH_FROM) $(BUILD)/1_synth.v
+endif
 
 floorplan: synth
 	@$(STAGE) floorplan $(BUILD)/2_floorplan.odb \
-	  -- $(BUILD)/1_synth.v $(COMMON) $(LIB)/floorplan.tcl $(LIB)/scan.tcl $(LIB)/ties.tcl $(LIB)/pins.tcl $(BLOCK)/floorplan.tcl doc/interface.rst \
+	  -- $(BUILD)/1_synth.v $(COMMON) $(LIB)/floorplan.tcl $(LIB)/scan.tcl $(LIB)/ties.tcl $(LIB)/pins.tcl $(PLAN) doc/interface.rst \
 	  -- $(OPENROAD) $(LIB)/floorplan.tcl
 
 gplace: floorplan
@@ -42,15 +63,15 @@ place: gplace
 
 cts: $(call after,place)
 	@$(STAGE) cts $(BUILD)/5_cts.odb \
-	  -- $(BUILD)/4_place.odb $(COMMON) $(LIB)/cts.tcl $(LIB)/scan.tcl $(BLOCK)/clock.tcl \
+	  -- $(BUILD)/4_place.odb $(COMMON) $(LIB)/cts.tcl $(LIB)/scan.tcl $(BLOCK)/clock.tcl $(LIB)/clock_tree.tcl $(LIB)/loops.tcl \
 	  -- $(OPENROAD) $(LIB)/cts.tcl
-	@$(MAKE) --no-print-directory -f flow/Makefile reports ALONE=1 REPORT_STAGE=5_cts REPORT_PARASITICS=placement
+	@$(MAKE) --no-print-directory -f $(SELF) reports ALONE=1 REPORT_STAGE=5_cts REPORT_PARASITICS=placement
 
 grt: $(call after,cts)
 	@$(STAGE) grt $(BUILD)/6_grt.odb \
-	  -- $(BUILD)/5_cts.odb $(COMMON) $(LIB)/global_route.tcl \
+	  -- $(BUILD)/5_cts.odb $(COMMON) $(LIB)/global_route.tcl $(LIB)/loops.tcl \
 	  -- $(OPENROAD) $(LIB)/global_route.tcl
-	@$(MAKE) --no-print-directory -f flow/Makefile reports ALONE=1 REPORT_STAGE=6_grt REPORT_PARASITICS=global_routing
+	@$(MAKE) --no-print-directory -f $(SELF) reports ALONE=1 REPORT_STAGE=6_grt REPORT_PARASITICS=global_routing
 
 route: $(call after,grt)
 	@$(STAGE) route $(BUILD)/7_route.odb \
@@ -63,28 +84,33 @@ route: $(call after,grt)
 # mends what the first left on the wires that it added.
 repair: $(call after,route)
 	@$(STAGE) parasitics_1 $(BUILD)/route_spef_1/slow_1p08V_125C.spef \
-	  -- $(BUILD)/7_route.odb signoff/dill_det.toml signoff/dill_det.limits.toml $(LIB)/route_parasitics.sh \
+	  -- $(BUILD)/7_route.odb $(CONFIG) $(LIB)/route_parasitics.sh \
 	  -- $(LIB)/route_parasitics.sh 7_route $(BUILD)/route_spef_1
 	@REPAIR_START=7_route REPAIR_RESULT=7_repair_1 REPAIR_SPEF_DIR=$(BUILD)/route_spef_1 \
 	  $(STAGE) repair_1 $(BUILD)/7_repair_1.odb \
-	  -- $(BUILD)/7_route.odb $(BUILD)/route_spef_1/slow_1p08V_125C.spef $(COMMON) $(LIB)/scan.tcl $(LIB)/net_wires.tcl $(LIB)/route_repair.tcl \
+	  -- $(BUILD)/7_route.odb $(BUILD)/route_spef_1/slow_1p08V_125C.spef $(COMMON) $(LIB)/scan.tcl $(LIB)/net_wires.tcl $(LIB)/route_repair.tcl $(LIB)/loops.tcl \
 	  -- $(OPENROAD) $(LIB)/route_repair.tcl
 	@$(STAGE) parasitics_2 $(BUILD)/route_spef_2/slow_1p08V_125C.spef \
-	  -- $(BUILD)/7_repair_1.odb signoff/dill_det.toml signoff/dill_det.limits.toml $(LIB)/route_parasitics.sh \
+	  -- $(BUILD)/7_repair_1.odb $(CONFIG) $(LIB)/route_parasitics.sh \
 	  -- $(LIB)/route_parasitics.sh 7_repair_1 $(BUILD)/route_spef_2
 	@REPAIR_START=7_repair_1 REPAIR_RESULT=7_repair REPAIR_SPEF_DIR=$(BUILD)/route_spef_2 \
 	  $(STAGE) repair $(BUILD)/7_repair.odb \
-	  -- $(BUILD)/7_repair_1.odb $(BUILD)/route_spef_2/slow_1p08V_125C.spef $(COMMON) $(LIB)/scan.tcl $(LIB)/net_wires.tcl $(LIB)/route_repair.tcl \
+	  -- $(BUILD)/7_repair_1.odb $(BUILD)/route_spef_2/slow_1p08V_125C.spef $(COMMON) $(LIB)/scan.tcl $(LIB)/net_wires.tcl $(LIB)/route_repair.tcl $(LIB)/loops.tcl \
 	  -- $(OPENROAD) $(LIB)/route_repair.tcl
 
-final: $(call after,repair)
-	@$(STAGE) final $(BUILD)/8_final.odb \
-	  -- $(BUILD)/7_repair.odb $(COMMON) $(LIB)/final.tcl $(LIB)/lone_fill.tcl \
+# The final stage fills the database of FINAL_FROM, which FINAL_AFTER
+# builds (the derivative's loop stage, in flow/compact.mk).
+FINAL_AFTER ?= repair
+FINAL_FROM  ?= 7_repair
+
+final: $(call after,$(FINAL_AFTER))
+	@FINAL_FROM=$(FINAL_FROM) $(STAGE) final $(BUILD)/8_final.odb \
+	  -- $(BUILD)/$(FINAL_FROM).odb $(COMMON) $(LIB)/final.tcl $(LIB)/lone_fill.tcl \
 	  -- $(OPENROAD) $(LIB)/final.tcl
 	@$(STAGE) gds $(BUILD)/8_final.gds \
 	  -- $(BUILD)/8_final.odb $(LIB)/gds.sh \
 	  -- $(LIB)/gds.sh
-	@$(MAKE) --no-print-directory -f flow/Makefile reports ALONE=1 REPORT_STAGE=8_final REPORT_PARASITICS=extracted
+	@$(MAKE) --no-print-directory -f $(SELF) reports ALONE=1 REPORT_STAGE=8_final REPORT_PARASITICS=extracted
 
 gds: final
 

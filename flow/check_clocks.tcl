@@ -82,11 +82,8 @@ puts "clock nets: $clock_nets, largest fanout $widest"
 # Early SRAM branch
 # ----------------------------------------------------------------------------
 
-# The advance is set at the slow corner from the SRAM hold tables (1.08 ns
-# data hold, plus uncertainty and variation, less the launching flop's
-# clock to output), so only there is it held to a window. The window is
-# as wide as one level of the register tree, on which the branches hang.
-set advance_window {0.75 1.25}
+# The advance is held to the block's window at each corner that
+# advance_windows names (flow/BLOCK/setup.tcl gives their derivation).
 set advances {}
 foreach inst [macro_insts] {
   foreach iterm [$inst getITerms] {
@@ -103,8 +100,11 @@ foreach inst [macro_insts] {
     lappend advances $advance
     puts [format "sram  %-44s %s latency %.3f ns, advance %.3f ns" \
       [get_full_name $pin] $corner $latency $advance]
-    if {$corner eq "slow" && ($advance < [lindex $advance_window 0] || $advance > [lindex $advance_window 1])} {
-      fail [format "%s advance %.3f ns outside %.2f to %.2f ns" [get_full_name $pin] $advance {*}$advance_window]
+    if {[dict exists $advance_windows $corner]} {
+      lassign [dict get $advance_windows $corner] low high
+      if {$advance < $low || $advance > $high} {
+        fail [format "%s advance %.3f ns outside %.2f to %.2f ns" [get_full_name $pin] $advance $low $high]
+      }
     }
   }
 }

@@ -55,9 +55,25 @@ foreach inst [[block] getInsts] {
   }
 }
 set measured [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-note [format "utilization %.2f%% (target %.0f%% within %.1f points)" $measured [expr {100 * $utilization}] $utilization_tolerance]
-if {abs($measured - 100.0 * $utilization) > $utilization_tolerance} {
-  fail [format "utilization %.2f%% is not %.0f%%" $measured [expr {100 * $utilization}]]
+
+# A block with a fixed outline (core_rows, die_area_max) is held to it, and
+# its utilization is reported only.
+if {[info exists core_rows]} {
+  note [format "utilization %.2f%% (fixed outline, not a target)" $measured]
+  set rows [expr {round($core_height / $row_height)}]
+  note [format "core %d rows (set %d), die %.0f um2 (at most %.0f)" $rows $core_rows \
+    [expr {$die_width * $die_height}] $die_area_max]
+  if {$rows != $core_rows || abs($core_height - $rows * $row_height) > 0.01} {
+    fail [format "core height %.2f um is not %d rows" $core_height $core_rows]
+  }
+  if {$die_width * $die_height > $die_area_max} {
+    fail [format "outline %.0f um2 is over %.0f um2" [expr {$die_width * $die_height}] $die_area_max]
+  }
+} else {
+  note [format "utilization %.2f%% (target %.0f%% within %.1f points)" $measured [expr {100 * $utilization}] $utilization_tolerance]
+  if {abs($measured - 100.0 * $utilization) > $utilization_tolerance} {
+    fail [format "utilization %.2f%% is not %.0f%%" $measured [expr {100 * $utilization}]]
+  }
 }
 
 set ratio [expr {$die_width / $die_height}]

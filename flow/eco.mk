@@ -12,7 +12,7 @@ ECO_OPENROAD := openroad -exit -no_init
 ECO_CONFIG   := signoff/dill_det_eco.toml signoff/dill_det.limits.toml
 ECO_SDC      := constraints/eco/dill_det_func.sdc constraints/eco/dill_det_shift.sdc \
                 constraints/dill_det_func.sdc constraints/dill_det_shift.sdc constraints/dill_det_crossings.sdc
-ECO_ROUND    := flow/dill_det/setup.tcl flow/lib/common.tcl flow/lib/net_wires.tcl flow/lib/eco_round.tcl flow/dill_det/eco.tcl $(ECO_SDC)
+ECO_ROUND    := flow/dill_det/setup.tcl flow/lib/common.tcl flow/lib/net_wires.tcl flow/lib/eco_round.tcl flow/dill_det/eco.tcl flow/lib/loops.tcl $(ECO_SDC)
 ECO_ENV      := ECO_BASE=$(ECO_BASE) ECO_BUILD=$(ECO_BUILD) ECO_THREADS=$(ECO_THREADS)
 ECO_CORNERS  := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 ECO_ROUNDS   := 1 2 3

@@ -15,48 +15,7 @@ set hold_cells       {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4s
 # Recursion loops
 # ----------------------------------------------------------------------------
 
-# Each recursion's add-compare-select loop ends on its state register. The
-# forward state is the low 24 bits of alpha_data, the ones with an enable,
-# and the backward state is out_beta.
-set loop_registers {
-  forward  u_forward.alpha_data*E_P*
-  backward u_backward.out_beta*
-  training u_training.state*
-}
-set loop_margin 5.0
-
-# Worst setup slack of each loop, and the box of the cells on its paths
-proc report_loops {when} {
-  global loop_registers loop_margin
-  set boxes {}
-  foreach engine {0 1 2 3} {
-    foreach {recursion pattern} $loop_registers {
-      set pins [get_pins u_engine$engine.$pattern/D]
-      set paths [find_timing_paths -to $pins -path_delay max -group_path_count [llength $pins] \
-        -endpoint_path_count 1]
-      set slack 1e30
-      lassign {1e30 1e30 -1e30 -1e30} x_low y_low x_high y_high
-      foreach path_end $paths {
-        set slack [expr {min($slack, [$path_end slack] * 1e9)}]
-        foreach pin [[$path_end path] pins] {
-          if {[get_property $pin is_register_clock]} break
-          if {[$pin is_top_level_port]} continue
-          set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
-          set x_low  [expr {min($x_low, [$box xMin])}]
-          set y_low  [expr {min($y_low, [$box yMin])}]
-          set x_high [expr {max($x_high, [$box xMax])}]
-          set y_high [expr {max($y_high, [$box yMax])}]
-        }
-      }
-      set box [list [expr {[microns $x_low] - $loop_margin}] [expr {[microns $y_low] - $loop_margin}] \
-        [expr {[microns $x_high] + $loop_margin}] [expr {[microns $y_high] + $loop_margin}]]
-      puts [format "eco: loop %s u_engine%d.%s setup WNS %.3f ns, box %.1f %.1f %.1f %.1f" \
-        $when $engine $recursion $slack {*}$box]
-      lappend boxes $box
-    }
-  }
-  return $boxes
-}
+source flow/lib/loops.tcl
 
 set loop_boxes [report_loops "start"]
 
@@ -137,17 +96,6 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margi
 set_dont_use $dont_use_cells
 set hold_buffers [changed_since $step]
 
-proc in_loop_box {inst} {
-  global loop_boxes
-  lassign [$inst getLocation] x y
-  foreach box $loop_boxes {
-    lassign $box x_low y_low x_high y_high
-    if {[microns $x] >= $x_low && [microns $x] <= $x_high && [microns $y] >= $y_low && [microns $y] <= $y_high} {
-      return 1
-    }
-  }
-  return 0
-}
 set repair_in_loops 0
 foreach inst $hold_buffers {
   incr repair_in_loops [in_loop_box $inst]

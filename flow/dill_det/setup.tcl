@@ -115,9 +115,15 @@ set scan_band     120.0
 set signal_layers Metal1-Metal5
 set place_density 0.62
 
+# Global-route capacity left to the router on each layer (see
+# flow/lib/global_route.tcl).
+set layer_adjustments {Metal1 0.8 Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+
 # Hold repair keeps this much beyond the 0.04 ns hold uncertainty, so that
-# the ECO revision's 0.06 ns reopens few paths.
+# the ECO revision's 0.06 ns reopens few paths. Only the ECO keeps its hold
+# cells out of the recursion loops' boxes (flow/lib/loops.tcl).
 set hold_margin   0.03
+set hold_outside_loops 0
 
 # Sign-off reads the slow corner at maximum RC (1.12 times the rules'
 # capacitance). On the first routed run its setup slack was 0.42 ns below
@@ -130,3 +136,29 @@ set route_hold_allowance 0.07
 # base's 1.2 ns limit. That is the ECO revision's limit, so the ECO finds
 # only the wires that the last detailed route lengthened.
 set slew_margin   25
+
+# Nets that detour round the SRAM strips are found at global route at
+# this transition (the ECO revision's limit), and their loads farther
+# than detour_reach from the driver get a buffer beside it.
+set detour_slew   0.9
+set detour_reach  60.0
+
+# ----------------------------------------------------------------------------
+# ECO rounds
+# ----------------------------------------------------------------------------
+
+# Constraints and edit script of each round of flow/lib/eco_round.tcl: the
+# ECO revision's SDC (hold uncertainty 0.06 ns, transition 0.9 ns).
+set eco_sdc       {constraints/eco/dill_det_func.sdc constraints/dill_det_crossings.sdc}
+set eco_script    flow/dill_det/eco.tcl
+
+# ----------------------------------------------------------------------------
+# Own clock check
+# ----------------------------------------------------------------------------
+
+# SRAM clock advance window by corner, on the extracted route. The advance
+# is set at the slow corner from the SRAM hold tables (1.08 ns data hold,
+# plus uncertainty and variation, less the launching flop's clock to
+# output), so only there is it held to a window. The window is as wide as
+# one level of the register tree, on which the branches hang.
+set advance_windows {slow {0.75 1.25}}

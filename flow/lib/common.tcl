@@ -2,7 +2,10 @@
 # common.tcl : views, loading and queries shared by the stages
 # ============================================================================
 
-source flow/dill_det/setup.tcl
+# The block's settings: flow/dill_det for the base revision, or the folder
+# that FLOW_BLOCK names (flow/dill_det_compact for the derivative).
+set block_dir [expr {[info exists ::env(FLOW_BLOCK)] ? $::env(FLOW_BLOCK) : "flow/dill_det"}]
+source $block_dir/setup.tcl
 set_thread_count $threads
 
 # ----------------------------------------------------------------------------

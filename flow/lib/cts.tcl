@@ -11,7 +11,7 @@ set_dont_use $dont_use_cells
 # Trees and the early SRAM branch
 # ----------------------------------------------------------------------------
 
-source flow/$design/clock.tcl
+source $block_dir/clock.tcl
 
 # ----------------------------------------------------------------------------
 # Port budgets against the built tree
@@ -32,11 +32,20 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Hold repair may use the delay cells that synthesis leaves alone. The
 # margin of 0.03 ns comes on top of the 0.04 ns hold uncertainty.
+if {$hold_outside_loops} {
+  source flow/lib/loops.tcl
+  set hold_boxes [report_loops "before hold repair" cts]
+  set hold_before [inst_names]
+}
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_dont_use $dont_use_cells
 
 detailed_placement
+if {$hold_outside_loops} {
+  place_outside_loops [insts_added $hold_before] $hold_boxes cts
+  report_loops "after hold repair" cts
+}
 optimize_mirroring
 check_placement -verbose
 

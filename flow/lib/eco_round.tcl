@@ -8,7 +8,6 @@ set_thread_count $::env(ECO_THREADS)
 set start    $::env(ECO_START)
 set result   $::env(ECO_RESULT)
 set spef_dir $::env(ECO_SPEF_DIR)
-set eco_sdc  {constraints/eco/dill_det_func.sdc constraints/dill_det_crossings.sdc}
 set eco_reports [file dirname $result]/reports
 file mkdir $eco_reports
 
@@ -101,9 +100,10 @@ proc place_only {insts} {
 # Edits
 # ----------------------------------------------------------------------------
 
-# The block's script makes the edits and legalizes them with place_only.
+# The block's script (eco_script) makes the edits and legalizes them with
+# place_only.
 global_route -start_incremental
-source flow/dill_det/eco.tcl
+source $eco_script
 check_placement -verbose
 
 set touched [clear_changed_wires $before]

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/lib/common.tcl
-load_stage 7_repair
+load_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "7_repair"}]
 
 # Decap cells break Metal1 spacing (M1.b) in the kit's deck, so the rows
 # are closed with plain fill cells only.

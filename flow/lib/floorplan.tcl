@@ -33,8 +33,15 @@ foreach inst [[block] getInsts] {
   }
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
+# A block that sets core_rows has a fixed outline of that many rows (the
+# derivative's, from its outline limit); otherwise the core is sized from
+# the starting utilization.
+if {[info exists core_rows]} {
+  set core_height [expr {$core_rows * $row_height}]
+} else {
+  set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+  set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
+}
 set die_height  [expr {$core_height + 2 * $die_margin_y}]
 set die_width   [snap [expr {$die_height * $aspect}] $macro_grid_x]
 set core_width  [expr {$die_width - 2 * $die_margin_x}]
@@ -62,7 +69,7 @@ set_routing_layers -signal $signal_layers
 # Block floorplan: macros, keep-outs, pins and power grid
 # ----------------------------------------------------------------------------
 
-source flow/$design/floorplan.tcl
+source $block_dir/floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Ties

@@ -5,7 +5,6 @@
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
 load_stage 5_cts {slow fast} 1
-set layer_adjustments {Metal1 0.8 Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------
@@ -109,12 +108,11 @@ report_slack "routed wires"
 # so a net with loads on both sides of an SRAM strip is routed round its
 # end, up to five times its estimated length. On the frozen netlist's
 # first layout such nets held all 26 slew misses that were left after
-# routing. They are found here on the routed wires at the ECO revision's
-# transition limit, which the base's repairs also aim at, and the loads
-# far from each driver get a strong buffer beside it. The tighter limit
-# holds for the rest of this stage.
-set detour_slew  0.9
-set detour_reach 60.0
+# routing. They are found here on the routed wires at the block's
+# detour_slew (the base's is the ECO revision's limit, which its repairs
+# also aim at), and the loads beyond detour_reach from each driver get a
+# strong buffer beside it. The tighter limit holds for the rest of this
+# stage.
 set_max_transition $detour_slew [current_design]
 set slew_report $build_dir/reports/grt_slew.txt
 report_check_types -max_slew -violators > $slew_report
@@ -163,10 +161,19 @@ puts "global_route: $detour_buffers detour buffers"
 if {[sta::worst_slack_cmd max] < 0.0} {
   repair_timing -setup -setup_margin $setup_margin
 }
+if {$hold_outside_loops} {
+  source flow/lib/loops.tcl
+  set hold_boxes [report_loops "before hold repair" global_route]
+  set hold_before [inst_names]
+}
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 repair_timing -hold -hold_margin [expr {$hold_margin + $route_hold_allowance}] -max_buffer_percent 20
 set_dont_use $dont_use_cells
 detailed_placement
+if {$hold_outside_loops} {
+  place_outside_loops [insts_added $hold_before] $hold_boxes global_route
+  report_loops "after hold repair" global_route
+}
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 report_slack "after repair"

@@ -11,7 +11,7 @@ spef_dir=$2
 build=${FLOW_BUILD:-build/dill_det}
 out=$build/route_parasitics
 
-signoff run signoff/dill_det.toml --only parasitics -D final="$stage" --out "$out"
+signoff run "${FLOW_SIGNOFF:-signoff/dill_det.toml}" --only parasitics -D final="$stage" --out "$out"
 
 mkdir -p "$spef_dir"
 for corner in slow_1p08V_125C fast_1p32V_m40C; do

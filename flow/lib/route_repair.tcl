@@ -127,6 +127,11 @@ repair_timing -setup -setup_margin 0.05
 
 # The reroute after the second round took up to 0.003 ns of hold slack,
 # so the rounds keep 0.01 ns more than the margin wanted at sign-off.
+if {$hold_outside_loops} {
+  source flow/lib/loops.tcl
+  set hold_boxes [report_loops "before hold repair" route_repair]
+  set hold_before [inst_names]
+}
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 repair_timing -hold -hold_margin [expr {$hold_margin + 0.01}] -max_buffer_percent 20
 set_dont_use $dont_use_cells
@@ -145,6 +150,10 @@ foreach inst [[block] getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+if {$hold_outside_loops} {
+  place_outside_loops [insts_added $hold_before] $hold_boxes route_repair
+  report_loops "after hold repair" route_repair
 }
 check_placement -verbose
 

@@ -1,0 +1,308 @@
+# ============================================================================
+# clock_tree.tcl : clock trees and the early SRAM branch
+# ============================================================================
+
+# Sourced by a block's clock.tcl, which sets clock_buffers,
+# clock_root_cell, leaf_cluster, buffer_distance, sram_advance,
+# branch_delay and trim_window.
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the register tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would balance the SRAM clock pins with the registers.
+# They are taken off the clock nets first and hung on an upper level of the
+# clk tree once it is built.
+set sram_clock_pins {}
+foreach inst [macro_insts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+      lappend sram_clock_pins $iterm [[$iterm getNet] getName]
+      $iterm disconnect
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Register trees, one per clock
+# ----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the tree too, so leaves hold 8 sinks.
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_cell \
+  -sink_clustering_enable -sink_clustering_size $leaf_cluster \
+  -sink_clustering_max_diameter 60 -distance_between_buffers $buffer_distance \
+  -obstruction_aware -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Sinks on branch nets
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves a few registers and clock gates on upper-level
+# branch nets, whose wires run hundreds of microns and detour round the
+# SRAMs. On the frozen netlist's first layout one such register reached
+# 518 ps at the typical corner. Each such register is moved to the
+# nearest leaf net of the same source that is below the fanout limit.
+# Clock gates stay, since the builder balances them with delay buffers.
+proc tree_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc is_tree_cell {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc is_register {inst} {
+  return [string match sg13g2_*df* [[$inst getMaster] getName]]
+}
+
+set leaf_nets {}
+set stray_pins {}
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq "" || ![is_tree_cell [$driver getInst]]} continue
+  set registers {}
+  set branch 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    set inst [$iterm getInst]
+    if {[is_tree_cell $inst] && ![string match clkload* [$inst getName]]} {
+      set branch 1
+    } elseif {[is_register $inst]} {
+      lappend registers $iterm
+    }
+  }
+  if {$branch} {
+    lappend stray_pins {*}$registers
+  } elseif {[llength $registers]} {
+    lappend leaf_nets $net
+  }
+}
+
+set leaf_loads [dict create]
+set leaf_sources [dict create]
+foreach net $leaf_nets {
+  dict set leaf_loads $net [expr {[llength [$net getITerms]] - 1}]
+  dict set leaf_sources $net [tree_source $net]
+}
+foreach iterm $stray_pins {
+  set source [tree_source [$iterm getNet]]
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance 1e30
+  foreach net $leaf_nets {
+    if {[dict get $leaf_loads $net] >= 8 || [dict get $leaf_sources $net] ne $source} continue
+    lassign [[[net_driver $net] getInst] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts "clock: no leaf net for [[$iterm getInst] getName], left on [[$iterm getNet] getName]"
+    continue
+  }
+  set old [[$iterm getNet] getName]
+  $iterm disconnect
+  $iterm connect $best
+  dict incr leaf_loads $best
+  puts [format "clock: register %-50s from %s to %s, %.0f um" [[$iterm getInst] getName] $old [$best getName] [microns $best_distance]]
+}
+puts "clock: [llength $stray_pins] registers on branch nets moved to leaf nets"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Early SRAM branch
+# ----------------------------------------------------------------------------
+
+# Mean latency of the clk registers, from the procedure in /opt/signoff/sdc.tcl that the SDC
+# port budgets also use.
+set ::clock_tree_built 1
+set register_latency [mean_clock_arrival clk slow]
+set target [expr {$register_latency - $sram_advance - $branch_delay}]
+
+# Each SRAM hangs on the tree net nearest to it whose arrival is closest to
+# the target, through a buffer of its own placed at its clock pins. Only
+# ungated nets of the clock below the fanout limit of 8 can take the load.
+proc ungated_root {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+proc tree_nets {clock} {
+  set nets {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    if {[ungated_root $net] ne $clock} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+# Latest rising clock arrival at a pin, in ns
+proc pin_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set latest 0.0
+  dict for {key seconds} [::clock_arrival::edges $vertex rise max] {
+    set latest [expr {max($latest, $seconds * 1e9)}]
+  }
+  return $latest
+}
+
+proc net_arrival {net} {
+  set driver [net_driver $net]
+  return [pin_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+}
+
+set candidates [tree_nets clk]
+puts "clock: [llength $candidates] ungated clk tree nets, target arrival [format %.3f $target] ns"
+set arrivals [dict create]
+set loads [dict create]
+foreach net $candidates {
+  dict set arrivals $net [net_arrival $net]
+  dict set loads $net [expr {[llength [$net getITerms]] - 1}]
+}
+
+# Nets are chosen for every SRAM first and wired afterwards, so that the
+# arrivals are read from one consistent timing graph.
+set choices {}
+foreach inst [macro_insts] {
+  set box [$inst getBBox]
+  set best ""
+  set best_cost 1e30
+  foreach net $candidates {
+    if {[dict get $loads $net] >= 8} continue
+    set driver [net_driver $net]
+    set dbox [[$driver getInst] getBBox]
+    set distance [microns [expr {abs([$dbox xMin] - [$box xMin]) + abs([$dbox yMin] - [$box yMin])}]]
+    set cost [expr {abs([dict get $arrivals $net] - $target) * 1000.0 + $distance}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "clock: no tree net left for [$inst getName]"
+  }
+  dict incr loads $best
+  lappend choices $inst $best
+}
+
+foreach {inst net} $choices {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+      $iterm connect $net
+    }
+  }
+  puts [format "clock: %-40s on %s, arrival %.3f ns" [$inst getName] [$net getName] [dict get $arrivals $net]]
+}
+estimate_parasitics -placement
+
+# One buffer per SRAM at its clock pins keeps the branch's wire off the
+# leaf level.
+foreach {inst net} $choices {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set pin_box [$iterm getBBox]
+    }
+  }
+  set location [list [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
+    [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+    -buffer_name "[$inst getName]_clock_branch" -net_name "[$inst getName]_clock"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Branch trim
+# ----------------------------------------------------------------------------
+
+# An SRAM whose advance falls outside trim_window (the block's clock.tcl
+# gives the reason for its bounds) is moved to the tree net whose arrival,
+# plus the branch delay just measured, comes nearest the target.
+set branch_net [dict create {*}$choices]
+for {set round 1} {$round <= 2} {incr round} {
+  sta::find_timing -full_update
+  set moves {}
+  dict for {inst net} $branch_net {
+    set pin_time [pin_arrival [get_pins [$inst getName]/A_CLK]]
+    set advance [expr {$register_latency - $pin_time}]
+    if {$advance >= [lindex $trim_window 0] && $advance <= [lindex $trim_window 1]} continue
+    set buffer [[net_driver [[$inst findITerm A_CLK] getNet]] getInst]
+    set wanted [expr {$register_latency - $sram_advance - ($pin_time - [dict get $arrivals $net])}]
+    set bbox [$buffer getBBox]
+    set best ""
+    set best_cost 1e30
+    foreach candidate $candidates {
+      if {$candidate eq $net || [dict get $loads $candidate] >= 8} continue
+      set dbox [[[net_driver $candidate] getInst] getBBox]
+      set distance [microns [expr {abs([$dbox xMin] - [$bbox xMin]) + abs([$dbox yMin] - [$bbox yMin])}]]
+      set cost [expr {abs([dict get $arrivals $candidate] - $wanted) * 3000.0 + $distance}]
+      if {$cost < $best_cost} {
+        set best $candidate
+        set best_cost $cost
+      }
+    }
+    if {$best ne ""} {
+      lappend moves $inst $buffer $net $best $advance
+    }
+  }
+  if {![llength $moves]} break
+  foreach {inst buffer net best advance} $moves {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $best
+    dict incr loads $net -1
+    dict incr loads $best
+    dict set branch_net $inst $best
+    puts [format "clock: trim %d, %-40s advance %.3f ns, moved to %s" $round [$inst getName] $advance [$best getName]]
+  }
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+report_clock_skew
+foreach inst [macro_insts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      puts [format "clock: %-40s %s arrival %.3f ns, registers %.3f ns" \
+        [$inst getName] [[$iterm getMTerm] getName] [pin_arrival $pin] $register_latency]
+    }
+  }
+}
