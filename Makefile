@@ -130,6 +130,38 @@ release:
 	echo "--- base revision release run (build/release_base.log)"; cat build/release_base.log; \
 	exit $$status
 
+# ----------------------------------------------------------------------------
+# Compact derivative
+# ----------------------------------------------------------------------------
+
+# The derivative dill_det_compact takes the base's synthesized netlist and
+# runs the same stages with its own settings (flow/compact.mk).
+COMPACT         := $(MAKE) --no-print-directory -f flow/compact.mk
+COMPACT_BUILD   := build/dill_det_compact
+COMPACT_SIGNOFF := signoff run signoff/dill_det_compact.toml
+COMPACT_ENV     := FLOW_BUILD=$(COMPACT_BUILD) FLOW_BLOCK=flow/dill_det_compact
+COMPACT_STAGES  := floorplan gplace place cts grt route repair loop final gds checks check-floorplan check-floorplan-fault
+
+.PHONY: compact-synth $(addprefix compact-,$(COMPACT_STAGES)) compact-signoff-early compact-check-clocks-fault
+
+compact-synth: synth
+	@$(COMPACT) synth
+
+$(addprefix compact-,$(COMPACT_STAGES)): compact-synth
+	@$(COMPACT) $(@:compact-%=%)
+
+compact-signoff-early: compact-place
+	$(COMPACT_SIGNOFF) --early $(COMPACT_BUILD)/4_place.odb
+
+# The placed design has no clock tree, so the check must fail on it.
+compact-check-clocks-fault: compact-place
+	@if $(COMPACT_ENV) CHECK_DESIGN=$(COMPACT_BUILD)/4_place.odb CHECK_CORNER=slow \
+	    openroad -exit -no_init flow/check_clocks.tcl >$(COMPACT_BUILD)/check_clocks_fault.log 2>&1; then \
+	  echo "compact-check-clocks-fault: the check passed a design without a clock tree" >&2; exit 1; \
+	fi
+	@grep -m 3 '^FAIL' $(COMPACT_BUILD)/check_clocks_fault.log
+	@echo "compact-check-clocks-fault: a design without a clock tree fails, as it must"
+
 include flow/picture.mk
 
 include flow/handoff.mk
