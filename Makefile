@@ -140,9 +140,10 @@ COMPACT         := $(MAKE) --no-print-directory -f flow/compact.mk
 COMPACT_BUILD   := build/dill_det_compact
 COMPACT_SIGNOFF := signoff run signoff/dill_det_compact.toml
 COMPACT_ENV     := FLOW_BUILD=$(COMPACT_BUILD) FLOW_BLOCK=flow/dill_det_compact
-COMPACT_STAGES  := floorplan gplace place cts grt route repair loop final gds checks check-floorplan check-floorplan-fault
+COMPACT_STAGES  := floorplan gplace place cts grt route repair loop final gds checks check-floorplan check-floorplan-fault congestion
 
-.PHONY: compact-synth $(addprefix compact-,$(COMPACT_STAGES)) compact-signoff-early compact-check-clocks-fault
+.PHONY: compact-synth $(addprefix compact-,$(COMPACT_STAGES)) compact-signoff-early compact-check-clocks-fault \
+        compact-hold-share compact-hold-share-fault
 
 compact-synth: synth
 	@$(COMPACT) synth
@@ -161,6 +162,29 @@ compact-check-clocks-fault: compact-place
 	fi
 	@grep -m 3 '^FAIL' $(COMPACT_BUILD)/check_clocks_fault.log
 	@echo "compact-check-clocks-fault: a design without a clock tree fails, as it must"
+
+# Hold-buffer share of the final layout, by the ECO revision's own check
+compact-hold-share: compact-final
+	@mkdir -p $(COMPACT_BUILD)/hold_check
+	@FACTS_DB=$(COMPACT_BUILD)/8_final.odb FACTS_OUT=$(COMPACT_BUILD)/hold_check/final.facts \
+	  openroad -exit -no_init flow/lib/eco_facts.tcl >$(COMPACT_BUILD)/hold_check/facts.log 2>&1 \
+	  || { tail -n 20 $(COMPACT_BUILD)/hold_check/facts.log; exit 1; }
+	@python3 flow/check_eco.py --hold-only $(COMPACT_BUILD)/hold_check/final.facts
+
+# 20,000 delay cells added to a copy of the facts must break the share.
+compact-hold-share-fault: compact-hold-share
+	@awk -v count=20000 'BEGIN { FS = OFS = "\t" } { print } \
+	  $$1 == "inst" && $$3 == "sg13g2_dlygate4sd3_1" && !width { width = $$9; height = $$10 } \
+	  END { if (!width) exit 2; for (number = 0; number < count; number++) \
+	    print "inst", "fault_hold_" number, "sg13g2_dlygate4sd3_1", "CORE", 0, 0, "R0", "PLACED", width, height }' \
+	  $(COMPACT_BUILD)/hold_check/final.facts >$(COMPACT_BUILD)/hold_check/fault.facts \
+	  || { echo "compact-hold-share-fault: no delay cell in the facts to copy" >&2; exit 1; }
+	@if python3 flow/check_eco.py --hold-only $(COMPACT_BUILD)/hold_check/fault.facts >$(COMPACT_BUILD)/hold_check/fault.txt; then \
+	  echo "compact-hold-share-fault: 20,000 added delay cells passed" >&2; exit 1; \
+	fi
+	@grep '^FAIL hold:' $(COMPACT_BUILD)/hold_check/fault.txt \
+	  || { echo "compact-hold-share-fault: the check failed for another reason" >&2; cat $(COMPACT_BUILD)/hold_check/fault.txt; exit 1; }
+	@echo "compact-hold-share-fault: 20,000 added delay cells break the hold share, as it must"
 
 include flow/picture.mk
 

@@ -22,9 +22,10 @@ SDC      ?= $(wildcard constraints/*.sdc)
 # base's (flow/compact.mk).
 SETUP    ?= $(BLOCK)/setup.tcl
 PLAN     ?= $(BLOCK)/floorplan.tcl
+PLACE_FIX := $(wildcard $(BLOCK)/global_place.tcl)
 COMMON   := $(SETUP) $(LIB)/common.tcl $(SDC)
 
-.PHONY: synth floorplan gplace place cts grt route repair final gds reports checks check-floorplan check-floorplan-fault
+.PHONY: synth floorplan gplace place cts grt route repair final gds reports checks check-floorplan check-floorplan-fault congestion
 
 # ALONE=1 runs a stage from the database already built, without checking
 # the stages before it.
@@ -53,7 +54,7 @@ floorplan: synth
 
 gplace: floorplan
 	@$(STAGE) gplace $(BUILD)/3_gplace.odb \
-	  -- $(BUILD)/2_floorplan.odb $(COMMON) $(LIB)/global_place.tcl $(LIB)/scan.tcl $(LIB)/ties.tcl \
+	  -- $(BUILD)/2_floorplan.odb $(COMMON) $(LIB)/global_place.tcl $(LIB)/scan.tcl $(LIB)/ties.tcl $(PLACE_FIX) \
 	  -- $(OPENROAD) $(LIB)/global_place.tcl
 
 place: gplace
@@ -123,6 +124,24 @@ reports:
 	    -- $(OPENROAD) $(LIB)/report.tcl || exit 1; \
 	  head -n 1 $(BUILD)/reports/$(REPORT_STAGE)_$$corner.txt; \
 	done
+
+# Congestion picture and table of a global-routed database, which is only
+# read. A congested route is kept as 6_grt_congested with its report.
+PYTHON_EXE       ?= python3
+CONGESTION_STAGE ?= 6_grt
+CONGESTION_OUT   := $(BUILD)/reports/$(CONGESTION_STAGE)_congestion
+CONGESTION_RPT   := $(wildcard $(BUILD)/reports/congestion.rpt)
+
+congestion:
+	@mkdir -p $(BUILD)/reports
+	@MAP_DB=$(BUILD)/$(CONGESTION_STAGE).odb MAP_OUT=$(CONGESTION_OUT).map \
+	  $(OPENROAD) $(LIB)/congestion_map.tcl >$(CONGESTION_OUT).log 2>&1 \
+	  || { tail -n 5 $(CONGESTION_OUT).log; exit 1; }
+	@$(PYTHON_EXE) $(LIB)/congestion_picture.py $(CONGESTION_OUT).map --png $(CONGESTION_OUT).png \
+	  --table $(CONGESTION_OUT).txt $(if $(CONGESTION_RPT),--report $(CONGESTION_RPT)) \
+	  --title "$(notdir $(BUILD)) $(CONGESTION_STAGE)"
+	@rm -f $(CONGESTION_OUT).map
+	@sed -n '/^ratio/,/^$$/p' $(CONGESTION_OUT).txt
 
 # Constraints, macros and supplies, in both modes
 checks: place

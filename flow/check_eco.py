@@ -3,6 +3,7 @@
 # check_eco.py : ECO budget, macros and grid against the base
 # ============================================================================
 # usage: check_eco.py BASE_FACTS ECO_FACTS
+#        check_eco.py --hold-only FACTS   (hold-buffer share of one layout)
 
 import sys
 from collections import Counter
@@ -45,6 +46,28 @@ def area(cell, dbu):
     return cell[6] * cell[7] / dbu / dbu
 
 
+def hold_share(cells, dbu):
+    cell_area = sum(area(cell, dbu) for cell in cells.values())
+    names = [name for name, cell in cells.items() if is_hold(name, cell)]
+    hold_area = sum(area(cells[name], dbu) for name in names)
+    return names, hold_area, cell_area
+
+
+# A layout without an ECO (the compact derivative) is held to the hold
+# share alone.
+if len(sys.argv) == 3 and sys.argv[1] == "--hold-only":
+    dbu, cells, _ = read_facts(sys.argv[2])
+    cells = {name: cell for name, cell in cells.items() if standard(cell)}
+    names, hold_area, cell_area = hold_share(cells, dbu)
+    share = hold_area / cell_area
+    print(f"hold_check: {len(names)} hold buffers, {hold_area:.1f} um2 of {cell_area:.1f} um2 "
+          f"({100.0 * share:.2f}%, at most {100.0 * HOLD_SHARE:.0f}%)")
+    if share > HOLD_SHARE:
+        print(f"FAIL hold: hold buffers take {100.0 * share:.2f}% of the standard-cell area")
+        sys.exit(1)
+    print("hold_check: passed")
+    sys.exit(0)
+
 dbu, base, base_wires = read_facts(sys.argv[1])
 _, eco, eco_wires = read_facts(sys.argv[2])
 failures = []
@@ -72,9 +95,7 @@ if touched > budget:
 # Hold buffers
 # ----------------------------------------------------------------------------
 
-cell_area = sum(area(cell, dbu) for cell in eco_cells.values())
-hold_names = [name for name, cell in eco_cells.items() if is_hold(name, cell)]
-hold_area = sum(area(eco_cells[name], dbu) for name in hold_names)
+hold_names, hold_area, cell_area = hold_share(eco_cells, dbu)
 new_hold = [name for name in hold_names if name not in base_cells]
 new_hold_area = sum(area(eco_cells[name], dbu) for name in new_hold)
 share = hold_area / cell_area

@@ -23,9 +23,11 @@ foreach inst [[block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
   set box [$inst getBBox]
+  set engine -
+  regexp {^u_engine(\d)\.} [$inst getName] -> engine
   lappend cells [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [microns [expr {([$box yMin] + [$box yMax]) / 2}]] \
-    [expr {[microns [$box getDX]] * [microns [$box getDY]]}]]
+    [expr {[microns [$box getDX]] * [microns [$box getDY]]}] $engine]
 }
 
 proc row_area {x_low y_low x_high y_high} {
@@ -52,6 +54,19 @@ proc cell_area {x_low y_low x_high y_high} {
     }
   }
   return $area
+}
+
+# Engine cells in a region, as "engine:count" for each engine present
+proc engine_cells {x_low y_low x_high y_high} {
+  global cells
+  set counts [dict create]
+  foreach cell $cells {
+    lassign $cell x y cell_area engine
+    if {$engine ne "-" && $x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high} {
+      dict incr counts $engine
+    }
+  }
+  return [join [lmap engine [lsort [dict keys $counts]] {string cat $engine : [dict get $counts $engine]}] " "]
 }
 
 # ----------------------------------------------------------------------------
@@ -112,13 +127,14 @@ foreach {name y_low y_high} [list "spine north quarter" [expr {$core_ury - $band
 set channel [open $output w]
 puts $channel [format "density %s: spine %.1f um wide (x %.1f to %.1f)" $::env(DENSITY_STAGE) \
   [expr {$east_edge - $west_edge}] $west_edge $east_edge]
-puts $channel [format "%-32s %12s %12s %8s" region "free um2" "cells um2" density]
+puts $channel [format "%-32s %12s %12s %8s  %s" region "free um2" "cells um2" density "engine cells"]
 set free_total 0.0
 set cell_total 0.0
 foreach {name box} $regions {
   set free [row_area {*}$box]
   set used [cell_area {*}$box]
-  puts $channel [format "%-32s %12.0f %12.0f %7.1f%%" $name $free $used [expr {$free > 0 ? 100.0 * $used / $free : 0.0}]]
+  puts $channel [format "%-32s %12.0f %12.0f %7.1f%%  %s" $name $free $used \
+    [expr {$free > 0 ? 100.0 * $used / $free : 0.0}] [engine_cells {*}$box]]
 }
 set free [row_area $core_llx $core_lly $core_urx $core_ury]
 set used [cell_area $core_llx $core_lly $core_urx $core_ury]
