@@ -83,12 +83,18 @@ set channel [expr {floor(($half_height - $edge_gap - $back_gap - $stack_height) 
 if {$channel < $channel_min} {
   error [format "floorplan: channels of %.1f um, below %.1f um" $channel $channel_min]
 }
-puts [format "floorplan: interface channels %.2f um, corridor %.2f um" $channel [expr {$corridor_rows * $row_height}]]
+
+# A block may trade rows from the llr_ram channel to the cm_ram channel of
+# each group (channel_trade).
+set cm_channel  [expr {$channel + $channel_trade * $row_height}]
+set llr_channel [expr {$channel - $channel_trade * $row_height}]
+puts [format "floorplan: interface channels %.2f um (cm_ram) and %.2f um (llr_ram), corridor %.2f um" \
+  $cm_channel $llr_channel [expr {$corridor_rows * $row_height}]]
 
 # South edge of each macro above the corridor, with its orientation.
 set offset [expr {$corridor_rows * $row_height / 2.0}]
 set placement {}
-foreach {role orient gap} [list cm1 MX $channel cm0 R0 [rows_of $back_gap] alpha MX $channel llr R0 0.0] {
+foreach {role orient gap} [list cm1 MX $cm_channel cm0 R0 [rows_of $back_gap] alpha MX $llr_channel llr R0 0.0] {
   lappend placement $role $offset $orient
   set offset [expr {$offset + [rows_of [macro_height $role]] + $gap}]
 }

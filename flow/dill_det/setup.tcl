@@ -77,6 +77,7 @@ set corridor      60.0
 set edge_gap      0.0
 set back_gap      0.0
 set channel_min   80.0
+set channel_trade 0
 set pin_keepout   4.2
 set edge_keepout  1.92
 # At 1.92 um beside a mirrored SRAM, the kit's deck found 1.68 um of PWell
@@ -115,8 +116,8 @@ set scan_band     120.0
 set signal_layers Metal1-Metal5
 set place_density 0.62
 
-# Global-route capacity left to the router on each layer (see
-# flow/lib/global_route.tcl).
+# Share of each layer's capacity that global routing holds back (see
+# flow/lib/global_route.tcl)
 set layer_adjustments {Metal1 0.8 Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 
 # Hold repair keeps this much beyond the 0.04 ns hold uncertainty, so that

@@ -25,6 +25,12 @@ set sdc_shift     {constraints/compact/dill_det_shift.sdc constraints/dill_det_c
 set core_rows     460
 set die_area_max  4970000
 
+# The first trial overflowed by one track at the inner end of engine 1's
+# cm_ram channel, which carries both metric ports' data along the
+# widest macros (record 21). Two rows move from each llr_ram channel (31
+# to 29 rows) to the cm_ram channel of the group (31 to 33 rows).
+set channel_trade 2
+
 # ----------------------------------------------------------------------------
 # Repair aims
 # ----------------------------------------------------------------------------
@@ -53,14 +59,13 @@ set eco_sdc       $sdc_func
 
 # SRAM clock advance window by corner, on the extracted route, with the
 # 0.06 ns hold uncertainty and the 5% derate on the diverging clock paths.
-# Low end: on the base's routed layout the worst SRAM input (alpha_ram
-# A_DIN) held 0.072 ns at the fast corner with 0.04 ns uncertainty where
-# the SRAM advance was 0.434 to 0.529 ns, so 0.06 ns needs about 0.39 ns
-# at fast. The base's advances had a slow-to-fast ratio of 2.25 to 2.3,
-# so 0.39 ns at fast is about 0.90 ns at slow. High end: the advance
-# takes time from the paths into the SRAM inputs, whose worst setup slack
-# on the base's ECO layout was 1.244 ns at slow (alpha_ram B_MEN, with
-# the SRAM advanced 1.0 to 1.19 ns), so setup would allow about 2.2 ns.
-# The window stays at the base's 1.25 ns, one level of the register tree,
-# and 0.60 ns at fast.
-set advance_windows {slow {0.90 1.25} fast {0.39 0.60}}
+# Low end: on the base's routed layout the worst SRAM input (engine 0's
+# alpha_ram A_DIN) held 0.072 ns at fast with 0.04 ns uncertainty, its
+# SRAM advanced 0.464 ns. At 0.06 ns it keeps 0.052 ns, which an advance
+# 0.050 ns smaller (0.052 / 1.05) uses up, so fast needs 0.42 ns. The
+# base's slow advance was 2.2 to 2.4 times the fast one, hence 0.95 ns at
+# slow. High end: the advance takes time from the paths into the SRAM
+# inputs, whose worst setup slack on the base's ECO layout was 1.244 ns at
+# slow (alpha_ram B_MEN, advanced 1.0 to 1.19 ns). A high end of 1.40 ns
+# keeps about 1 ns of that slack, and 0.65 ns at fast.
+set advance_windows {slow {0.95 1.40} fast {0.42 0.65}}

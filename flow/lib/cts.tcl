@@ -30,8 +30,8 @@ puts [format "cts: before repair, setup WNS %.3f ns, hold WNS %.3f ns" \
 repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
-# Hold repair may use the delay cells that synthesis leaves alone. The
-# margin of 0.03 ns comes on top of the 0.04 ns hold uncertainty.
+# Hold repair may use the delay cells that synthesis leaves alone. Its
+# margin comes on top of the SDC's hold uncertainty.
 if {$hold_outside_loops} {
   source flow/lib/loops.tcl
   set hold_boxes [report_loops "before hold repair" cts]

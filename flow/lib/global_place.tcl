@@ -10,6 +10,11 @@ set_dont_use $dont_use_cells
 
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
+# A block may correct the placement before the ties and chains follow it.
+if {[file exists $block_dir/global_place.tcl]} {
+  source $block_dir/global_place.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Ties regrouped by location
 # ----------------------------------------------------------------------------
