@@ -104,24 +104,41 @@ own-checks: reset-x reset-x-netlist reset-x-fault check-floorplan check-floorpla
 signoff-early: place
 	$(SIGNOFF) --early build/dill_det/4_place.odb
 
-# Both revisions to GDS, both sign-off runs, the own checks and the
-# hand-off views, all of which run even when one fails. The base revision's
-# sign-off runs beside the ECO and the ECO's sign-off (SIGNOFF_JOBS cores
-# each), with its lines in build/signoff_base.log.
+# Release 1.0's two revisions to GDS, both sign-off runs, the own checks
+# and the hand-off views, all of which run even when one fails. The base
+# revision's sign-off runs beside the ECO and the ECO's sign-off
+# (SIGNOFF_JOBS cores each), with its lines in build/signoff_base.log.
 SIGNOFF_JOBS ?= 6
 
-signoff: final
+signoff-release1: final
 	@status=0; \
 	( $(SIGNOFF) -j $(SIGNOFF_JOBS) >build/signoff_base.log 2>&1 ) & base=$$!; \
 	{ $(MAKE) --no-print-directory eco && signoff run signoff/dill_det_eco.toml -j $(SIGNOFF_JOBS); } || status=1; \
 	wait $$base || status=1; \
 	echo "--- base revision sign-off (build/signoff_base.log)"; cat build/signoff_base.log; \
 	$(MAKE) --no-print-directory -k own-checks eco-checks eco-checks-fault || status=1; \
-	$(MAKE) --no-print-directory -k handoff handoff-check handoff-check-fault || status=1; \
+	$(MAKE) --no-print-directory -k handoff handoff-check handoff-check-fault REVISION="base eco" || status=1; \
 	exit $$status
 
-# Both configurations with the release bars (nothing may be open), on the
-# databases that make signoff built.
+# The derivative to GDS, its sign-off run, its own checks and its hand-off
+# views.
+signoff-compact: compact-final
+	@status=0; \
+	$(COMPACT_SIGNOFF) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k compact-own-checks || status=1; \
+	$(MAKE) --no-print-directory -k handoff handoff-check handoff-check-fault REVISION=compact || status=1; \
+	exit $$status
+
+# Everything, one part after the other: about seven and a half hours on
+# this machine's 15 cores. Each part also runs alone from a clean checkout.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-release1 || status=1; \
+	$(MAKE) --no-print-directory signoff-compact || status=1; \
+	exit $$status
+
+# Release 1.0's configurations with the release bars (nothing may be
+# open), on the databases that make signoff built.
 release:
 	@status=0; \
 	( $(SIGNOFF) --release -j $(SIGNOFF_JOBS) --out build/release/dill_det >build/release_base.log 2>&1 ) & base=$$!; \
@@ -140,10 +157,12 @@ COMPACT         := $(MAKE) --no-print-directory -f flow/compact.mk
 COMPACT_BUILD   := build/dill_det_compact
 COMPACT_SIGNOFF := signoff run signoff/dill_det_compact.toml
 COMPACT_ENV     := FLOW_BUILD=$(COMPACT_BUILD) FLOW_BLOCK=flow/dill_det_compact
-COMPACT_STAGES  := floorplan gplace place cts grt route repair loop final gds checks check-floorplan check-floorplan-fault congestion
+COMPACT_STAGES  := floorplan gplace place cts grt route repair loop final gds checks check-floorplan check-floorplan-fault congestion \
+                   slew-count
 
 .PHONY: compact-synth $(addprefix compact-,$(COMPACT_STAGES)) compact-signoff-early compact-check-clocks-fault \
-        compact-hold-share compact-hold-share-fault
+        compact-hold-share compact-hold-share-fault compact-check-clocks compact-scan-shift compact-scan-shift-fault \
+        compact-reset-x-netlist compact-own-checks release-compact signoff-release1 signoff-compact
 
 compact-synth: synth
 	@$(COMPACT) synth
@@ -162,6 +181,45 @@ compact-check-clocks-fault: compact-place
 	fi
 	@grep -m 3 '^FAIL' $(COMPACT_BUILD)/check_clocks_fault.log
 	@echo "compact-check-clocks-fault: a design without a clock tree fails, as it must"
+
+# The derivative's configuration with the release bars
+release-compact:
+	$(COMPACT_SIGNOFF) --release -j $(SIGNOFF_JOBS) --out build/release/dill_det_compact
+
+# ----------------------------------------------------------------------------
+# Own checks of the derivative, each with a run that must fail
+# ----------------------------------------------------------------------------
+
+# SRAM advance window and clock arrivals at both corners, on the final
+# stage's extraction
+compact-check-clocks: compact-final
+	@for corner in slow fast; do \
+	  $(COMPACT_ENV) CHECK_DESIGN=$(COMPACT_BUILD)/8_final.odb CHECK_CORNER=$$corner \
+	    CHECK_SPEF=$(COMPACT_BUILD)/8_final_$$corner.spef openroad -exit -no_init flow/check_clocks.tcl \
+	    >$(COMPACT_BUILD)/reports/check_clocks_$$corner.txt 2>&1 \
+	    || { grep -E '^(FAIL|clock|sram)' $(COMPACT_BUILD)/reports/check_clocks_$$corner.txt; exit 1; }; \
+	  grep -E '^(clock|sram  advance|sram  input|check_clocks)' $(COMPACT_BUILD)/reports/check_clocks_$$corner.txt; \
+	done
+
+compact-scan-shift: compact-final
+	@FLOW_BUILD=$(COMPACT_BUILD) tests/scan_shift/run.sh $(COMPACT_BUILD)/8_final.v
+
+# One flop's scan input is tied low in a copy of the netlist.
+compact-scan-shift-fault: compact-final
+	@mkdir -p $(COMPACT_BUILD)/scan_shift
+	@python3 tests/scan_shift/cut_chain.py $(COMPACT_BUILD)/8_final.v $(COMPACT_BUILD)/scan_shift/cut_chain.v
+	@if FLOW_BUILD=$(COMPACT_BUILD) tests/scan_shift/run.sh $(COMPACT_BUILD)/scan_shift/cut_chain.v; then \
+	  echo "compact-scan-shift-fault: a cut chain passed" >&2; exit 1; \
+	fi
+	@echo "compact-scan-shift-fault: a cut chain fails, as it must"
+
+compact-reset-x-netlist: compact-final
+	@tests/reset_x/run.sh --netlist $(COMPACT_BUILD)/8_final.v
+
+compact-own-checks: compact-check-floorplan compact-check-floorplan-fault compact-check-clocks compact-check-clocks-fault \
+                    compact-scan-shift compact-scan-shift-fault compact-reset-x-netlist reset-x-fault \
+                    compact-hold-share compact-hold-share-fault compact-check-clocks compact-scan-shift compact-scan-shift-fault \
+        compact-reset-x-netlist compact-own-checks release-compact signoff-release1 signoff-compact
 
 # Hold-buffer share of the final layout, by the ECO revision's own check
 compact-hold-share: compact-final

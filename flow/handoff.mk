@@ -1,9 +1,9 @@
 # ============================================================================
-# handoff.mk : hand-off views of the base and ECO revisions
+# handoff.mk : hand-off views of the revisions and the derivative
 # ============================================================================
-# Run from the project root: make handoff [REVISION=base|eco]
+# Run from the project root: make handoff [REVISION=base|eco|compact]
 
-REVISION        ?= base eco
+REVISION        ?= base eco compact
 HANDOFF_OUT     ?= build/handoff
 HANDOFF_WORK    ?= build/handoff_work
 HANDOFF_THREADS ?= 4
@@ -29,7 +29,13 @@ HANDOFF_ECO_SIGNOFF  ?= signoff/dill_det_eco.toml
 HANDOFF_ECO_VARS     ?= build=$(HANDOFF_ECO_DIR) final=$(HANDOFF_ECO_FINAL)
 HANDOFF_ECO_SPEF     ?=
 
-.PHONY: handoff handoff-base handoff-eco handoff-check handoff-check-fault
+HANDOFF_COMPACT_DIR     ?= build/dill_det_compact
+HANDOFF_COMPACT_FINAL   ?= 8_final
+HANDOFF_COMPACT_SIGNOFF ?= signoff/dill_det_compact.toml
+HANDOFF_COMPACT_VARS    ?= final=$(HANDOFF_COMPACT_FINAL)
+HANDOFF_COMPACT_SPEF    ?=
+
+.PHONY: handoff handoff-base handoff-eco handoff-compact handoff-check handoff-check-fault
 
 handoff: $(addprefix handoff-,$(REVISION))
 
@@ -45,6 +51,14 @@ handoff-eco:
 	@flow/lib/handoff_views.sh eco $(HANDOFF_ECO_DIR)/$(HANDOFF_ECO_FINAL).odb $(HANDOFF_ECO_SIGNOFF) \
 	  "$(HANDOFF_ECO_VARS)" "$(HANDOFF_ECO_SPEF)" $(HANDOFF_OUT)/eco $(HANDOFF_WORK)/eco
 	@tests/handoff/check_ports.py $(HANDOFF_OUT)/eco
+
+handoff-compact:
+	@if [ ! -e $(HANDOFF_COMPACT_DIR)/$(HANDOFF_COMPACT_FINAL).odb ]; then \
+	  echo "handoff-compact: no database $(HANDOFF_COMPACT_DIR)/$(HANDOFF_COMPACT_FINAL).odb; run make compact-final first" >&2; exit 1; \
+	fi
+	@flow/lib/handoff_views.sh compact $(HANDOFF_COMPACT_DIR)/$(HANDOFF_COMPACT_FINAL).odb $(HANDOFF_COMPACT_SIGNOFF) \
+	  "$(HANDOFF_COMPACT_VARS)" "$(HANDOFF_COMPACT_SPEF)" $(HANDOFF_OUT)/compact $(HANDOFF_WORK)/compact
+	@tests/handoff/check_ports.py $(HANDOFF_OUT)/compact
 
 # ----------------------------------------------------------------------------
 # Port check of views already written, and its run that must fail
