@@ -36,7 +36,7 @@ run that covers it. Testbench runs are named by their plusargs.
          updates and overwrite an unread entry.                period.
    R5    A sample reset clearing core-side write     serious   In the core domain the sample reset is a    ``test=sample_reset``: reset in each
          flops asynchronously can leave a valid                synchronous clear from its synchronizer,    cycle of a metric write with two
-         write with a half-cleared address inside             and metric writes are qualified by a        codewords in flight
+         write with a half-cleared address inside              and metric writes are qualified by a        codewords in flight
          a codeword in flight.                                 registered receive enable.
    R6    A core reset in mid-stream misframes the    serious   The decoder shares ``rst_n``; no transfer   ``test=core_reset``: reset at beat 100
          decoder, and stale a-priori beats are                 during reset; stale or wrong-tag beats      of each direction, access in the
@@ -70,4 +70,55 @@ below.
          beat, so the exchange hangs, and its                  buffer has room. Wrong-tag beats are        and the stream then completes
          same-cycle dependence on ``apr_tag``                  taken, discarded and flagged.
          leaves 1.4 ns from pin to pin.
+   ====  ==========================================  ========  ==========================================  =====================================
+
+3. Compact derivative
+=====================
+
+The derivative's part of the plan, section 8 of the specification, was
+reviewed before its design work by a reader who had no part in it, with
+release 1.0's documents and records for figures. No requirement was eased.
+Release 1.0 keeps the outline rule of 52% starting utilization, and the
+derivative's outline is its own locked limit. Each row below gives the
+failing case, its severity, the fix that the specification carries and
+the run or test that covers it.
+
+.. table:: Compact derivative
+
+   ====  ==========================================  ========  ==========================================  =====================================
+   Item  Failing case                                Severity  Fix                                         Covered by
+   ====  ==========================================  ========  ==========================================  =====================================
+   D1    No outline smaller than release 1.0's can   serious   The 52% rule stays with release 1.0. The    record 21, floorplan and global route
+         keep 52% starting utilization. At 52% a               derivative's outline is its own limit of    of the first trial; sign-off's goal
+         4.58 mm2 core leaves 0.65 mm2 for cells,              85% of release 1.0's die, built at the      on ``die_area_um2``
+         less than the scan flip-flops alone                   largest outline under it: 460 rows, 61.3%
+         (0.68 mm2). A die of 80% of release 1.0's             starting utilization, about 53% end fill,
+         fills its free rows to about 60% at the               channels of 33 and 29 rows.
+         end, with channels of about 24 rows.
+   D2    At the flow's 25% margin repair aims at     serious   Repair aims at 0.80 ns, detour nets are     sign-off's electrical check at 0.9 ns;
+         0.675 ns and spends area. Release 1.0's               found at 0.8 ns at global route, and the    the slew count before and after the
+         rounds aimed at 0.9 ns still left a pin               flow ends with the ECO revision's rounds    final rounds
+         at 1.110 ns on a net that detours round               until no core pin is over 0.9 ns.
+         an SRAM strip, and a smaller outline does
+         not shorten such detours.
+   D3    An advance window of 0.75 to 1.25 ns at     serious   Window set at both corners with 0.06 ns     the own clock check at the derived
+         slow fails SRAM input hold at 0.06 ns. A              and the 5% derate (0.95 to 1.40 ns slow,    window, with its fault run; SRAM
+         tree at 0.75 ns slow gives about 0.33 ns              0.42 to 0.65 ns fast), trimmed on the       input hold slack at fast; loop setup
+         at fast, about 0.05 ns short on release               extracted route. Every hold repair keeps    slack before and after each hold
+         1.0's worst input, and its hold buffers               its cells out of the loop boxes.            repair
+         would land in channels beside the
+         recursion loops.
+   D4    The first overflow remedies do not fit.     serious   Remedies that fit the outline: density      records 21 to 23, placement and
+         Four ``llr_ram`` banks on the south edge              set per region, shared units moved toward   global route of the trials
+         need 2,761 um of core width against the               the spine centre, channel heights traded
+         first draft's 2,716 um, and narrower                  within a group, and each metric port's
+         channels remove tracks where the overflow             cells kept in their own channel.
+         is.
+   D5    Changing shared flow scripts for the        minor     Every changed setting is a per-block        the clean ``make signoff`` record,
+         derivative (repair aims, the clock check's            setting, and the derivative has its own     base and ECO DEF and netlist sums
+         fixed window) breaks release 1.0's                    SDC at 0.06 ns and 0.9 ns. Section 8        compared with release 1.0's
+         bit-for-bit rebuild, and the base SDC                 describes release 1.0 as placed.
+         fixes 0.04 ns of hold uncertainty. The
+         first draft placed release 1.0's shared
+         units wrongly.
    ====  ==========================================  ========  ==========================================  =====================================

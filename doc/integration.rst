@@ -13,9 +13,10 @@ dill_det integration notes
 One ``dill_det`` serves each receiver channel. It is a hard block of
 3,057.60 x 1,912.68 um with its signal pins on the north and west edges and
 its supply pins on TopMetal1. The front end connects to the north-edge pins
-west of the centre, and the LDPC decoder to those east of it. The block is
-delivered in two revisions (section 9), each as the set of views in
-section 2.
+west of the centre, and the LDPC decoder to those east of it. Release 1.0
+is delivered in two revisions (section 9), each as the set of views in
+section 2. The compact derivative ``dill_det_compact`` is the same block in
+a smaller die (section 10).
 
 2. Hand-off views
 =================
@@ -201,8 +202,8 @@ covers the ECO revision's added buffers, whose drop was not analysed. The
 chip's grid and package must therefore keep the drop at every stripe
 within 1.8% of each rail.
 
-8. Routing layers
-=================
+8. Routing layers and metal fill
+================================
 
 The table below gives the use of each layer over the block.
 
@@ -217,28 +218,122 @@ The table below gives the use of each layer over the block.
    TopMetal2               none                               free, for signals and the grid
    ======================  =================================  ===================================
 
+The base revision of release 1.0 carries no metal fill. Its final stage
+closes the rows with filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``)
+and streams the layout without fill shapes on any layer. The ECO revision
+fills its rows again in the same way after its edits and carries no metal
+fill either. The derivative uses the same final stage, so it will carry
+filler cells only.
+
+None of the sign-off configurations checks metal density, so the chip's
+density check and fill cover the block's outline. The chip's fill may
+place shapes inside the outline on every layer, at the kit's fill rules
+and clear of the block's shapes. The block's extraction, SPEF files and
+models hold no fill, so the chip times the block flat with ``dill_det.v``
+and its own extraction of the filled layout.
+
 9. Revisions
 ============
 
-The base revision ships in the engineering samples and the ECO revision in
-the production stepping. The ECO is a script on the base's final routed
-database, with the RTL unchanged. The table below lists how the two differ.
+Release 1.0 is signed off in both its revisions. The base revision ships in
+the engineering samples. The ECO revision is the production revision of
+release 1.0, a script on the base's final routed database with the RTL
+unchanged. The derivative is for receivers that pay die area per channel.
+It is built in its own flow to the ECO revision's targets and is not yet
+signed off. The table below lists how the three differ.
 
-.. table:: Base and ECO revisions
+.. table:: Revisions
 
-   ===============================  =========================  ===============================
-   Item                             Base                       ECO
-   ===============================  =========================  ===============================
-   Hold uncertainty                 0.04 ns                    0.06 ns
-   Maximum transition, core nets    1.2 ns                     0.9 ns
-   Cells added, resized or moved    \-                         at most 4% of standard cells
-   Macros, pins, grid, clock tree   as placed and routed       frozen, as in the base
-   ===============================  =========================  ===============================
+   ===============================  ======================  ======================  ==========================
+   Item                             1.0 base                1.0 ECO                 Derivative
+   ===============================  ======================  ======================  ==========================
+   State                            signed off              signed off              not yet signed off
+   Serves                           engineering samples     production              receivers that pay die
+                                                                                    area per channel
+   Hold uncertainty                 0.04 ns                 0.06 ns                 0.06 ns
+   Maximum transition, core nets    1.2 ns                  0.9 ns                  0.9 ns
+   Cells added, resized or moved    \-                      at most 4% of standard  \-, built in its own flow
+                                                            cells
+   Hold-buffer area                 no limit                at most 10% of          at most 10% of
+                                                            cell area               cell area
+   Macros, pins, grid, clock tree   as placed and routed    frozen, as in the base  own, same pin order
+   ===============================  ======================  ======================  ==========================
 
 The ECO adds hold buffers and resizes cells, so its GDS, netlists, SPEF
 files and models differ from the base's. Its SDC files differ in the hold
 uncertainty and the transition limit. Its LEF has the same outline, pins
 and obstructions, and its antenna areas change only where a buffer was
 added on a port's net. Since the models carry no clock uncertainty, the
-chip times the ECO revision with 0.06 ns of hold uncertainty on both
-clocks.
+chip times the ECO revision and the derivative with 0.06 ns of hold
+uncertainty on both clocks.
+
+10. Compact derivative
+======================
+
+The derivative has the ports, pin order, clocks, port budgets, resets,
+test access and layers of release 1.0, so sections 4, 6 and 8 hold for it
+unchanged. Section 3 holds as well, except its clock arrivals and input
+hold times, which belong to release 1.0's tree. The derivative's own tree
+is not yet built, and its hand-off views are not yet written. Its outline,
+pin positions and supply stripes differ from release 1.0's. They are taken
+from the floorplan database of its first trial (record 21).
+
+10.1 Outline
+------------
+
+The die is 2,815.68 x 1,761.48 um (4,959,763 um2, 84.8% of release 1.0's),
+within the derivative's outline limit of 4,970,000 um2. The core is
+2,795.52 x 1,738.80 um, 10.08 um inside the die at east and west and
+11.34 um at north and south, as on release 1.0.
+
+10.2 Pins
+---------
+
+The pins keep release 1.0's order, sides, layers, pitch and sizes. Each
+north group lies 120.96 um west of its place on release 1.0, half the
+difference of the die widths, so every group keeps its offset from the
+die's centre line. The west pins lie 75.60 um lower, centred on the
+corridor as on release 1.0. The table below gives the positions, as the
+lower-left corners of the first and last pin of each group.
+
+.. table:: Pin groups of the derivative
+
+   ======================  ========  =========  ========  ===========================
+   Group                   Edge      Layer      Pitch     Span (um)
+   ======================  ========  =========  ========  ===========================
+   1, front end            north     Metal4     4.80 um   x = 1,272.72 to 1,373.52
+   2, status               north     Metal4     4.80 um   x = 1,378.32 to 1,397.52
+   3, extrinsic            north     Metal4     4.80 um   x = 1,417.68 to 1,667.28
+   4, a-priori             north     Metal4     4.80 um   x = 1,672.08 to 1,916.88
+   clocks, resets, scan    west      Metal3     2.52 um   y = 909.51 down to 851.55
+   ======================  ========  =========  ========  ===========================
+
+10.3 Supplies and IR drop
+-------------------------
+
+The supply pins are vertical TopMetal1 stripes at release 1.0's width,
+pitch and offsets from the die's west edge, over the full height of the
+shorter core. The table below lists them.
+
+.. table:: Supply pins of the derivative
+
+   =======  ===========  =======  ========  ===========  ===========================
+   Pin      Layer        Count    Width     Pitch        Position (um)
+   =======  ===========  =======  ========  ===========  ===========================
+   ``VDD``  TopMetal1    36       4.00 um   75.60 um     x = 83.68 to 2,729.68,
+                                                         y = 11.12 to 1,750.36
+   ``VSS``  TopMetal1    37       4.00 um   75.60 um     x = 45.88 to 2,767.48,
+                                                         y = 10.71 to 1,750.77
+   =======  ===========  =======  ========  ===========  ===========================
+
+The x positions are the west edges of the first and last stripe. The 18
+``VSS`` stripes over the macro fields span y = 11.12 to 1,750.36 um, like
+the ``VDD`` stripes. The chip connects every stripe from TopMetal2 along
+its length, as for release 1.0.
+
+The static drop of the derivative has not been measured yet. It will come
+from sign-off's static analysis of the derivative's final database. The
+derivative carries the same logic but feeds it through 73 stripes instead
+of 80, so release 1.0's figure of section 7 is not carried over. The specification's 2% per rail
+is shared between the chip and the block as for release 1.0, and the
+block's share is set from the derivative's measured drop.

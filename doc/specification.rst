@@ -478,3 +478,258 @@ trimmed. With Metal4's values each SRAM's advance came within 0.15 ns of
 the extracted one. The trim after the tree therefore keeps every SRAM
 between 0.85 and 1.10 ns of advance on estimated wires, inside the window
 of section 6 on the extracted route.
+
+8. Compact derivative
+=====================
+
+``dill_det_compact`` is the same detector in a smaller outline, for
+receivers that pay die area per channel. It takes the base revision's
+synthesized netlist unchanged and is built in its own flow to the targets
+of the ECO revision, 0.06 ns of hold uncertainty and 0.9 ns of transition
+on every core net at the slow corner, with no separate ECO revision. Its
+outline is set by the derivative's outline limit, a die of at most
+4,970,000 um2 (85% of release 1.0's 5,848,210 um2) of about 1.6:1 with the
+long side north. Release 1.0 keeps the outline rule of section 5.1, and
+every other target of this specification holds for the derivative
+unchanged.
+
+8.1 What stays and what changes
+-------------------------------
+
+The table below compares the derivative with release 1.0.
+
+.. table:: Derivative against release 1.0
+
+   ==================================  ===============================  ===============================
+   Item                                Release 1.0                      Derivative
+   ==================================  ===============================  ===============================
+   RTL, testbench, netlist function    frozen                           the same
+   ports and pin order                 interface document               the same
+   clocks, modes, port budgets         section 1, integration notes     the same
+   scan chains, clock gating           section 6                        the same
+   macros                              16 in two fields, section 5.2    the same, in a shorter core
+   layers, static IR drop              section 5.4, 2% per rail         the same
+   outline rule                        52% starting utilization         die at most 4,970,000 um2
+   hold uncertainty                    0.04 ns base, 0.06 ns ECO        0.06 ns
+   transition on core nets             1.2 ns base, 0.9 ns ECO          0.9 ns
+   ECO revision                        script on the base's database    none, the flow ends with its
+                                                                        rounds
+   hold buffers                        at most 10% in the ECO           at most 10%
+   SDC                                 ``constraints/``,                ``constraints/compact/``
+                                       ``constraints/eco/``
+   flow settings                       ``flow/dill_det/``               ``flow/dill_det_compact/``
+   sign-off configuration              ``dill_det``, ``dill_det_eco``   ``dill_det_compact``
+   ==================================  ===============================  ===============================
+
+Flow scripts shared with release 1.0 take every setting that the
+derivative changes from the block's settings file, so that the base and
+ECO databases of release 1.0 still rebuild bit for bit.
+
+8.2 Outline
+-----------
+
+The core is a whole number of 3.78 um rows. The die adds the margins of
+section 5.1, and its width is 1.6 times its height, rounded down to the
+3.36 um macro grid:
+
+``die height = rows x 3.78 um + 22.68 um``,
+``die width = floor(1.6 x die height / 3.36 um) x 3.36 um``
+
+At 460 rows the die is 4,959,763 um2, 84.8% of release 1.0's. At 461 rows
+it would be 2,822.40 x 1,765.26 um (4,982,270 um2), over the limit, so the
+derivative is built at the largest outline that its limit allows. The
+table below gives the outline of the first trial's floorplan (record 21).
+
+=================  ============  ============  ===============
+Outline            Width (um)    Height (um)   Area (um2)
+=================  ============  ============  ===============
+Die                2,815.68      1,761.48      4,959,763
+Core               2,795.52      1,738.80      4,860,850
+=================  ============  ============  ===============
+
+With the frozen netlist's 1,248,158 um2 of cells after scan insertion and
+1,733,111 um2 of macros, the starting utilization is 61.3%. At 52% this
+core would leave 794,531 um2 for cells, well below the netlist's, so the
+rule of section 5.1 cannot hold in an outline smaller than release 1.0's.
+
+8.3 Area and fill
+-----------------
+
+Cells are placed only in the rows that the macros, their keep-out bands,
+the corridor and the pin-side keep-outs leave free. The table below
+divides each core, measured on the floorplan databases of record 21 and of
+release 1.0. Each area is counted once, in the order of the table, and the
+keep-out bands only inside the core. The fourth row holds the rows that a
+pin-side keep-out band covers in part and the rounding of the macro
+heights to whole rows.
+
+.. table:: Core area by use (um2)
+
+   =====================================  ============  ============
+   Use                                    Derivative    Release 1.0
+   =====================================  ============  ============
+   macros                                 1,733,111     1,733,111
+   keep-out bands                         74,651        77,297
+   corridor beside the macro fields       92,262        92,262
+   part-covered rows and row rounding     36,458        39,027
+   free rows                              2,924,367     3,799,064
+   core                                   4,860,850     5,740,762
+   =====================================  ============  ============
+
+The derivative's own cell areas are known only as its stages run.
+Release 1.0's standard cells, taken from its base databases without fill
+cells, give the fill of the free rows below.
+
+.. table:: Fill of the free rows with release 1.0's cells
+
+   ====================================  ===============  ============  ==========  ===========
+   Stage                                 Base database    Cells (um2)   Derivative  Release 1.0
+   ====================================  ===============  ============  ==========  ===========
+   floorplan, scan flip-flops and ties   ``2_floorplan``  1,259,081     43.1%       33.1%
+   placement, with its buffering         ``4_place``      1,346,229     46.0%       35.4%
+   end, after clock tree and repair      ``8_final``      1,557,365     53.3%       41.0%
+   ====================================  ===============  ============  ==========  ===========
+
+The end figure comes before the derivative's added repair for 0.06 ns of
+hold uncertainty and its 0.80 ns transition aim (sections 8.5 and 8.7).
+
+8.4 Macro fields, channels and spine
+------------------------------------
+
+The first trial keeps release 1.0's arrangement and floorplan script in
+the smaller core. Each group stacks, from the core edge to the corridor,
+``llr_ram`` over ``alpha_ram`` and the two ``cm_ram``, 160 rows of macros
+in all. Half the core less half the corridor leaves 222 rows, 62 rows for
+the two interface channels of a group, and ``llr_ram`` sits at the core
+edge. Split evenly, each channel gets 31 rows. The ``cm_ram`` channel
+carries both metric ports' data along the widest macros (784.5 um), and on
+the first trials its inner end was the region that overflowed at global
+route (records 21 and 22), so it takes two rows from the ``llr_ram``
+channel of its group, which ran at the lower density. The table below
+gives the fields in rows of 3.78 um, from the floorplan databases.
+
+.. table:: Fields and channels in rows
+
+   ======================================  ============  ============
+   Item                                    Derivative    Release 1.0
+   ======================================  ============  ============
+   core height                             460           500
+   macro stack of a group                  160           160
+   corridor                                16            16
+   ``cm_ram`` channel                      33            40
+   ``llr_ram`` channel                     29            40
+   rows of a channel that hold cells       30 and 26     37
+   ======================================  ============  ============
+
+The pin-side keep-out bands cover the outer rows of every channel, which
+leaves 30 and 26 rows for the capture and input registers and any hold
+buffers.
+
+The spine between the two fields is 1,224.80 um wide beside the
+``cm_ram`` macros (release 1.0: 1,466.72 um), 1,387.09 um beside
+``alpha_ram`` and 1,421.23 um beside ``llr_ram``. Metal1 to Metal4 stop at
+the macros and only Metal5 crosses them, running east to west. Wires
+running north and south therefore stay in the spine, and wires to the
+channels enter them at their mouths on the spine, on Metal2 to Metal5.
+
+As placed in release 1.0 (its unit report of ``4_place``), the engines lie
+beside their own fields, ``metric_unit``, ``control`` and
+``pass_sequencer`` in the spine centre, ``sample_fifo`` under the
+front-end pins, and ``llr_exchange`` in strips beside the corner
+``llr_ram`` banks. The derivative keeps this. It is judged at placement
+by density per region and at global route by overflow per region. The
+remedies that fit this outline are placement density set per region,
+shared units moved toward the spine centre and channel heights traded
+between the two channels of a group.
+
+The metric unit broadcasts each write word to the ``pending_data``
+registers of all four metric ports, and the placer pulls the registers of
+the engine beside the corridor into the other engine's ``cm_ram``
+channel, whose mouth the word's nets then cross twice (record 22). After
+global placement, each metric port cell in another engine's ``cm_ram``
+channel is therefore mirrored about the corridor into its own channel,
+with the data mux that drives it (record 23).
+
+8.5 Transition
+--------------
+
+The derivative's SDC limits transition on every core net to 0.9 ns at the
+slow corner. Every slew repair aims at 0.80 ns, 11% inside the limit. The
+base's margin of 25% would aim at 0.675 ns and spend area on nets that the
+limit does not need. At global route, nets over 0.8 ns on the routed wires
+are taken as nets that detour round the SRAM strips, and their loads
+farther than 60 um from the driver get an ``sg13g2_buf_8`` beside it, as
+in section 7.1.
+
+After the two repair rounds on the routed wires, the flow ends with
+three rounds of the ECO revision's script, each on sign-off's extraction
+of the database before it and with the derivative's SDC. A round repairs
+transition and hold, buffers the detour nets and routes the changed nets
+again, and a round that finds nothing to mend keeps its wires. The rounds
+must leave no core pin over 0.9 ns.
+
+8.6 SRAM clock advance
+----------------------
+
+The SRAM clock pins hang on an early branch as in section 6. The
+derivative holds the advance to a window at both corners on the extracted
+route, with 0.06 ns of hold uncertainty and the 5% derate of the SDC on
+the clock paths after they diverge. The table below gives the figures of
+release 1.0's routed layout from its own clock check, with 0.04 ns of hold
+uncertainty and the same derate.
+
+.. table:: SRAM clock advance of release 1.0
+
+   ======  ===================  ===========================================
+   Corner  Advance (ns)         Worst SRAM input hold slack (ns)
+   ======  ===================  ===========================================
+   slow    0.993 to 1.188       0.170
+   fast    0.434 to 0.529       0.072 (``u_engine0.u_alpha_ram``, ``A_DIN``)
+   ======  ===================  ===========================================
+
+The fast corner sets the low end. At 0.06 ns of uncertainty the worst
+input keeps 0.052 ns. An advance smaller by ``d`` clocks the SRAM later by
+``d`` on a path that the late derate lengthens by 5%, so it costs
+``1.05 d`` of hold slack, and the advance may fall by 0.050 ns. The worst
+input's own SRAM (engine 0's ``alpha_ram``) was advanced 0.464 ns at fast,
+which gives 0.42 ns. Release 1.0's advance at slow was 2.2 to 2.4 times
+its advance at fast, so 0.42 ns at fast is about 0.95 ns at slow. The
+advance takes the same time from the paths into the SRAM inputs, whose
+worst setup slack on release 1.0's ECO layout was 1.244 ns at slow
+(``alpha_ram`` ``B_MEN``, record 21). A high end of 1.40 ns at slow keeps
+about 1 ns of that slack, and 0.65 ns is its counterpart at fast. SRAM
+input hold is also checked on its own at both corners, so a macro whose
+inputs need more advance than the low end fails that check.
+
+.. table:: SRAM clock advance window of the derivative
+
+   ======  ============  ============
+   Corner  Low (ns)      High (ns)
+   ======  ============  ============
+   slow    0.95          1.40
+   fast    0.42          0.65
+   ======  ============  ============
+
+The tree is built for 1.10 ns of advance at slow. After the tree, each
+SRAM is trimmed to 1.00 to 1.25 ns on estimated wires, 0.05 ns inside the
+low end and 0.15 ns inside the high end, because on release 1.0 the
+extracted advance came out up to 0.15 ns above the estimate (section
+7.3).
+
+8.7 Hold buffers
+----------------
+
+Hold repair keeps 0.03 ns of slack beyond the SDC's 0.06 ns, and 0.07 ns
+more at global route, as section 7.2 gives for the base. Hold buffers may
+take at most 10% of the standard-cell area, counted as the ECO revision's
+own budget check counts them. Against release 1.0's final cell area of
+1,557,365 um2 that is about 155,700 um2. Release 1.0's ECO revision holds
+28,903 um2 of hold buffers (1.85%).
+
+The recursion loops share the interface channels with the SRAM paths that
+need hold buffers. Every hold repair of the derivative, after the clock
+tree, at global route, after routing and in the final rounds, therefore
+moves its new cells out of the loop boxes, the boxes of the cells on each
+recursion's paths into its state register widened by 5 um, as the ECO
+revision does. Each of these repairs reports every loop's setup slack
+before and after.
