@@ -64,13 +64,21 @@ foreach clock {clk sample_clk} {
 # Fanout of the tree
 # ----------------------------------------------------------------------------
 
-# The Liberty fanout limit of 8 holds on clock nets as well.
+# The Liberty fanout limit of 8 holds on clock nets as well. Antenna
+# diodes carry no fanout load, as sign-off's electrical check counts them,
+# so they are left out.
 set widest 0
 set clock_nets 0
 foreach net [[block] getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   incr clock_nets
-  set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      incr diodes
+    }
+  }
+  set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1 - $diodes}]
   set widest [expr {max($widest, $loads)}]
   if {$loads > 8} {
     fail "clock net [$net getName] drives $loads pins"
