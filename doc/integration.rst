@@ -273,10 +273,12 @@ uncertainty on both clocks.
 The derivative has the ports, pin order, clocks, port budgets, resets,
 test access and layers of release 1.0, so sections 4, 6 and 8 hold for it
 unchanged. Section 3 holds as well, except its clock arrivals and input
-hold times, which belong to release 1.0's tree. The derivative's own tree
-is not yet built, and its hand-off views are not yet written. Its outline,
-pin positions and supply stripes differ from release 1.0's. They are taken
-from the floorplan database of its first trial (record 21).
+hold times, which belong to release 1.0's tree. The derivative's clock
+arrivals and hand-off views come from its own final database (record 24),
+which is not yet signed off: its sign-off run failed on 58 DRC markers of the kit's
+deck (NW.b1) beside two SRAM edges. Its outline, pin positions and supply
+stripes differ from release 1.0's. They are taken from the floorplan
+database of its first trial (record 21), and the later trials kept them.
 
 10.1 Outline
 ------------
@@ -331,9 +333,19 @@ The x positions are the west edges of the first and last stripe. The 18
 the ``VDD`` stripes. The chip connects every stripe from TopMetal2 along
 its length, as for release 1.0.
 
-The static drop of the derivative has not been measured yet. It will come
-from sign-off's static analysis of the derivative's final database. The
-derivative carries the same logic but feeds it through 73 stripes instead
-of 80, so release 1.0's figure of section 7 is not carried over. The specification's 2% per rail
-is shared between the chip and the block as for release 1.0, and the
-block's share is set from the derivative's measured drop.
+Sign-off's static analysis of the derivative's final database (record
+24), fed from its TopMetal1 pins, gives the drop below. The derivative
+carries the same logic through 73 stripes instead of 80.
+
+.. table:: Static drop inside the derivative
+
+   =======  ==========  ==========  =====================================
+   Rail     Drop (mV)   Drop (%)    Worst point
+   =======  ==========  ==========  =====================================
+   ``VDD``  1.38        0.115       ``sram_diode_3704`` (2794.8, 612.36)
+   ``VSS``  0.87        0.072       ``clkbuf_6_42_0_clk_regs`` (2730, 608.97)
+   =======  ==========  ==========  =====================================
+
+The block is given 0.25% of each rail, about twice its measured drop, so
+the chip's grid and package must keep the drop at every stripe within
+1.75% of each rail.

@@ -92,6 +92,6 @@ setup WNS at the tree, slow    +0.910 ns       +0.674 ns       +0.875 ns
 hold WNS at the tree, fast     +0.021 ns       +0.019 ns       +0.005 ns
 hold cells at the tree         977             881             871
 setup WNS at global route      n/a             n/a             +0.207 ns
-hold WNS at global route, fast n/a             n/a             -0.009 ns
+hold WNS, global route, fast   n/a             n/a             -0.009 ns
 overflow                       4               21              0
 =============================  ==============  ==============  ==============

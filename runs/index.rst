@@ -11,7 +11,9 @@ is at the slow corner for setup and at the fast corner for hold, with the
 flow's own parasitics unless the record says otherwise. The DRC column
 counts the router's violations. Records 16, 17, 19 and 20 hold both revisions; their
 rows give the base's figures, and the ECO's are those of record 15, whose
-database record 16 rebuilt bit for bit.
+database record 16 rebuilt bit for bit. Records 21 to 24 hold the compact
+derivative, whose sign-off run of record 24 failed on 58 DRC markers of
+the kit's deck (NW.b1) that the router does not see.
 
 =========================== =========== ========= ========= ========= ========== ===== =============
 Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   area (um2)
@@ -36,6 +38,10 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 `18_rtl_retimed`_           rtl check   n/a       n/a       n/a       n/a        n/a   n/a
 `19_release_pass`_          release     +0.051    0         +0.040    0          0     1,557,400
 `20_clean_signoff`_         sign-off    +0.051    0         +0.040    0          0     1,557,400
+`21_compact_first_trial`_   global rt.  n/a       n/a       n/a       4          n/a   1,541,525
+`22_compact_channel_trade`_ global rt.  n/a       n/a       n/a       21         n/a   n/a
+`23_compact_own_channels`_  global rt.  +0.207    0         -0.009    0          n/a   1,561,923
+`24_compact_closure`_       sign-off    +0.336    0         +0.045    0          0     1,570,996
 =========================== =========== ========= ========= ========= ========== ===== =============
 
 .. _01_first_place: 01_first_place.rst
@@ -58,3 +64,7 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 .. _18_rtl_retimed: 18_rtl_retimed.rst
 .. _19_release_pass: 19_release_pass.rst
 .. _20_clean_signoff: 20_clean_signoff.rst
+.. _21_compact_first_trial: 21_compact_first_trial.rst
+.. _22_compact_channel_trade: 22_compact_channel_trade.rst
+.. _23_compact_own_channels: 23_compact_own_channels.rst
+.. _24_compact_closure: 24_compact_closure.rst

@@ -20,6 +20,24 @@ failing run. `signoff run --release` ended SIGNOFF PASS on both
 configurations on the same databases (record `runs/19_release_pass`).
 `signoff/pending` is empty.
 
+## Release 1.1, in progress
+
+Release 1.1 adds the compact derivative `dill_det_compact`: the same
+design in a die of 4,959,764 um2, 84.8% of release 1.0's, built in its own
+flow to 0.06 ns of hold uncertainty and 0.9 ns of transition at the slow
+corner (specification, section 8). It is not signed off and release 1.1 is
+not declared. Its sign-off run (record `runs/24_compact_closure`, database
+of commit 0caec65) passed 28 checks, timing, transition, clocks, IR drop,
+LVS, gate simulation, equiv and rtl among them, and failed on the kit's
+DRC deck with 58 markers of NW.b1 along two 80 um notches beside engines 0
+and 2's SRAMs, where a mirrored row meets an SRAM's back edge. The item
+stands in `signoff/pending` with its cause and the planned fix, which
+changes the derivative's floorplan and has not been run. Every own check
+of the derivative passed on the same database, each with its failing run.
+No clean `make signoff` of release 1.1 has run yet.
+
+![routed dill_det_compact](runs/route_compact.png)
+
 ## Targets and results
 
 Two revisions are delivered. The base revision serves the engineering
@@ -30,25 +48,25 @@ the specification's targets against the measured figures of each revision
 and the run that produced them. Timing is from `signoff run` in both modes
 at the slow, typical and fast corners, on sign-off's extraction.
 
-| Target                                   | Limit (base / ECO)        | Base                     | ECO                      |
-|------------------------------------------|---------------------------|--------------------------|--------------------------|
-| longest pass (`bench_pass_cycles`)       | at most 640 cycles        | 624                      | 624 (same RTL)           |
-| throughput at P = 8                      | at least 40 Mb/s          | 40.52                    | 40.52 (same RTL)         |
-| line and branch coverage                 | 90% each                  | 99.8%, 99.3%             | same RTL                 |
-| mutants, all and control logic           | 26 of 30, 14 of 20        | 28 of 30, 18 of 20       | same RTL                 |
-| setup slack, slow                        | at least 0                | +0.051 ns                | +0.058 ns                |
-| hold slack, worst corner                 | at least 0 with 0.04 / 0.06 ns | +0.040 ns (fast)    | +0.021 ns (fast)         |
-| transition on core nets, slow            | 1.2 / 0.9 ns              | 1.110 ns, 1 pin over 0.9 | 0.841 ns, no pin over 0.9 |
-| load on core nets and SRAM pins          | Liberty limits            | no miss                  | no miss                  |
-| clock pin transition, typical            | at most 150 ps            | 59 ps (no miss)          | 59 ps, tree frozen       |
-| SRAM clock advance, slow (own check)     | 0.75 to 1.25 ns           | 0.993 to 1.188 ns        | tree frozen              |
-| LVS, routing, antennas, IR drop, gate simulation | pass              | pass                     | pass                 |
-| DRC (kit deck)                           | no marker                 | 0 markers                | 0 markers                  |
-| instances touched by the ECO             | at most 4%                | n/a                      | 82 of 96,385 (0.09%)     |
-| hold buffers                             | at most 10% of cell area  | n/a                      | 1.85% (1 added by the ECO) |
-| outline, die                             | 1.6:1, 5,848,000 to 5,848,400 um2 | 3,057.60 x 1,912.68 um | frozen              |
-| standard cells                           | about 32,000              | 77,027 synthesized       | 57 added, 25 resized     |
-| sign-off, `make signoff` and `--release` | SIGNOFF PASS              | SIGNOFF PASS             | SIGNOFF PASS             |
+| Target                                   | Limit (base / ECO)        | Base                     | ECO                      | Derivative (record 24)   |
+|------------------------------------------|---------------------------|--------------------------|--------------------------|--------------------------|
+| longest pass (`bench_pass_cycles`)       | at most 640 cycles        | 624                      | 624 (same RTL)           | 624                      |
+| throughput at P = 8                      | at least 40 Mb/s          | 40.52                    | 40.52 (same RTL)         | 40.52                    |
+| line and branch coverage                 | 90% each                  | 99.8%, 99.3%             | same RTL                 | 99.8%, 99.3%             |
+| mutants, all and control logic           | 26 of 30, 14 of 20        | 28 of 30, 18 of 20       | same RTL                 | 28 of 30, 18 of 20       |
+| setup slack, slow                        | at least 0                | +0.051 ns                | +0.058 ns                | +0.336 ns                |
+| hold slack, worst corner                 | at least 0 with 0.04 / 0.06 ns | +0.040 ns (fast)    | +0.021 ns (fast)         | +0.045 ns (fast, 0.06 ns) |
+| transition on core nets, slow            | 1.2 / 0.9 ns              | 1.110 ns, 1 pin over 0.9 | 0.841 ns, no pin over 0.9 | 0.860 ns, no pin over 0.9 (0.9 ns limit) |
+| load on core nets and SRAM pins          | Liberty limits            | no miss                  | no miss                  | no miss                  |
+| clock pin transition, typical            | at most 150 ps            | 59 ps (no miss)          | 59 ps, tree frozen       | 87 ps (no miss)          |
+| SRAM clock advance (own check)           | 0.75 to 1.25 ns slow      | 0.993 to 1.188 ns        | tree frozen              | 1.102 to 1.336 ns slow, 0.497 to 0.583 ns fast (window 0.95 to 1.40, 0.42 to 0.65) |
+| LVS, routing, antennas, IR drop, gate simulation | pass              | pass                     | pass                 | pass (IR drop 0.115%)    |
+| DRC (kit deck)                           | no marker                 | 0 markers                | 0 markers                  | 58 markers (NW.b1), pending |
+| instances touched by the ECO             | at most 4%                | n/a                      | 82 of 96,385 (0.09%)     | n/a                      |
+| hold buffers                             | at most 10% of cell area  | n/a                      | 1.85% (1 added by the ECO) | 2.10%                  |
+| outline, die                             | 1.6:1, 5,848,000 to 5,848,400 um2 (derivative: at most 4,970,000 um2) | 3,057.60 x 1,912.68 um | frozen | 2,815.68 x 1,761.48 um, 4,959,764 um2 |
+| standard cells                           | about 32,000              | 77,027 synthesized       | 57 added, 25 resized     | 77,027 synthesized (the base's netlist), 97,520 placed |
+| sign-off, `make signoff` and `--release` | SIGNOFF PASS              | SIGNOFF PASS             | SIGNOFF PASS             | SIGNOFF FAIL on drc alone; `--release` not run |
 
 The figures are from one `make signoff` on a clean checkout that ended at
 release commit 7ecba23 (record `runs/20_clean_signoff`): sign-off's
@@ -61,7 +79,10 @@ transition (1.110 ns, record `runs/11_base_closure`, commit 9187902) and
 the ECO's worst core transition and cells added and resized (0.841 ns, 57
 and 25, record `runs/15_eco_signoff`, commit 2a5d123, `make eco-reports`
 and `make eco-checks`). The testbench figures come from the base's
-sign-off run on the same RTL.
+sign-off run on the same RTL. The derivative's figures are from its
+sign-off run, own checks and slew count on the database that commit
+0caec65 built (record `runs/24_compact_closure`); its slew figure is the
+slew count on sign-off's extraction after the final loop.
 
 ## State
 
@@ -123,6 +144,26 @@ check's table covers whole registers, so the unmerged bits of the listed
 registers are compared through what they feed, not paired; and 102
 of the rtl check's 37,130 compare points rest on its random runs.
 
+Compact derivative. Its flow (`flow/compact.mk`, settings in
+`flow/dill_det_compact/`) takes the base's synthesized netlist, places it
+in 460 rows, and runs the base's stages with per-block settings, so that
+the base's scripts keep their results: slew repair aims at 0.80 ns, hold
+repair works at 0.06 ns and moves its cells out of the recursion loops'
+boxes, and the flow ends with the ECO revision's rounds as its loop stage.
+Global routing overflowed on the first two trials in engine 1's `cm_ram`
+channel (records 21 and 22), where 46 metric port registers of engine 0
+had been pulled by the broadcast write word; a placement step now mirrors
+such cells into their own channel, and the third trial routed with no
+overflow (record 23). The loop found two pins over 0.9 ns and mended them
+with one buffer. The derivative's first clock check failed on its fanout
+rule, which counted antenna diodes; the check now leaves them out, as
+sign-off's electrical check does (record 24).
+
+The base's flow with the changed scripts was run again from synthesis to
+the final stage in a separate folder, and its `8_final` database, DEF,
+netlist and GDS came out bit for bit equal to record 20's (record 24).
+No clean `make signoff` has run on these scripts yet.
+
 The block holds about 2.4 times the planned 32,000 cells; the
 specification's size section gives the units and an estimate for the
 two-recursion fallback.
@@ -157,6 +198,33 @@ Endpoint: u_engine1.u_metric_port.u_even.dout[14]$_DFF_P_
    0.0396   slack (MET)
 ```
 
+The derivative's worst setup path at the slow corner and worst hold path
+at the fast corner, with 0.06 ns of hold uncertainty (sign-off's reports,
+functional mode, record 24), trimmed to their ends:
+
+```
+Startpoint: u_engine2.u_metric_port.issue_valid[1]$_DFF_PN0_
+Endpoint: u_engine2.u_backward_metric_buffer.entry[0][4]$_DFFE_PP_
+   2.8331 ^ u_engine2.u_metric_port.issue_valid[1]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+   3.2272 ^ u_engine2.u_metric_port.issue_valid[1]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+  10.0982 v u_engine2.u_backward_metric_buffer.entry[0][4]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)
+  10.0982   data arrival time
+  11.0407 ^ u_engine2.u_backward_metric_buffer.entry[0][4]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
+  -0.2600   clock uncertainty
+  10.4342   data required time
+   0.3360   slack (MET)
+```
+
+```
+Startpoint: u_engine1.forward_step[8]$_DFFE_PN0P_
+Endpoint: u_engine1.u_backward.select_valid$_DFF_PN0_
+   1.1298 v u_engine1.forward_step[8]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+   1.1303 v u_engine1.u_backward.select_valid$_DFF_PN0_/SCD (sg13g2_sdfrbpq_1)
+   1.1303   data arrival time
+   1.0858   data required time
+   0.0445   slack (MET)
+```
+
 ## Floorplan
 
 The placed cells of the base, coloured by unit, with the SRAMs outlined
@@ -166,6 +234,11 @@ between them, the sample FIFO under the north data pins, and the LLR
 exchange in strips between the corner LLR banks.
 
 ![placed cells by unit](runs/place_units.png)
+
+The derivative's placed cells by unit, from its third trial (record 23),
+with each engine's metric port registers in its own `cm_ram` channel:
+
+![placed cells of the derivative by unit](runs/compact_place_units.png)
 
 ## Use
 
@@ -184,13 +257,20 @@ and GNU make, with the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make handoff`          | GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of each revision, with the port check |
 | `make own-checks`       | the project's own checks (scan shift, four-state reset, clocks and SRAM advance, floorplan, unit equivalence, clock-gate idle rules), each with a run that must fail |
 | `make eco-checks`       | the ECO's own budget checks (instances touched, hold-buffer area, macros and grid unchanged), with `eco-checks-fault` |
-| `make signoff`          | both revisions to GDS, both sign-off runs, the own checks and the hand-off views (about 4 hours on 15 cores) |
-| `make release`          | both sign-off runs again with the release bars (`--release`), on the databases that `make signoff` built |
+| `make signoff-release1` | release 1.0: both revisions to GDS, both sign-off runs, the own checks and the hand-off views (about 4 hours on 15 cores) |
+| `make signoff-compact`  | the derivative to GDS, its sign-off run, its own checks and its hand-off views (about 3 hours) |
+| `make signoff`          | both parts, one after the other; each part also runs alone from a clean checkout |
+| `make release`          | release 1.0's sign-off runs again with the release bars (`--release`), on the databases that `make signoff` built |
+| `make release-compact`  | the derivative's sign-off run with the release bars |
+| `make compact-final`    | the derivative: placement, tree, routing, two repair rounds, the final loop, fill and GDS in `build/dill_det_compact` |
+| `make compact-own-checks` | the derivative's own checks (floorplan, clocks and SRAM advance at both corners, scan shift, four-state netlist, hold-buffer share), each with a run that must fail |
+| `make compact-congestion` | congestion picture and table of the derivative's global route |
 | `make unit-picture`     | the placement picture by unit                                          |
 
 `.ci/run` installs missing packages, then runs the test command, the flow
 through detailed placement with the goals and sign-off's early checks, the floorplan and
-clock checks' fault runs, the four-state reset check, the unit equivalence
+clock checks' fault runs, the same for the derivative (placement, early
+sign-off, floorplan check and the two fault runs), the four-state reset check, the unit equivalence
 check and the clock-gate check, each with its fault run.
 
 Sign-off's rtl check pairs the registers that synthesis merged in four
