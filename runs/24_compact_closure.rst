@@ -169,13 +169,18 @@ that NWell and the SRAM's own is just under the rule's 1.8 um. The
 mirror-image notch in the south half has no marker, and release 1.0's
 DRC had none at these edges. The cells in that row are registers, buffers and filler cells.
 
-The planned fix is to keep that row out: a back-edge keep-out of at
-least 2.19 um in the derivative would cut the mirrored row (it starts
-2.18 um above the SRAM), so that the notch starts with the next row,
-whose PWell faces the SRAM. This has not been tried. It changes the floorplan, so the flow
-runs again from the floorplan. It was not started in this session. The
-item stands in ``signoff/pending`` with its figure and cause, and the
-derivative is not signed off.
+The fix keeps that row out. The derivative now cuts rows 2.40 um from
+the tops and bottoms of the macros, as from their sides (``row_halo``,
+1.92 um before), which removes the mirrored row, since it starts 2.18 um
+above the SRAM. It was judged at placement only, in a probe folder with
+the rest of the flow unchanged: in both notches the first row is now the
+unmirrored row at 1281.42 um, whose PWell faces the SRAM, the floorplan
+check passes, the placed setup slack is +1.139 ns (record 23: +1.147 ns),
+and the cm_ram channels lose only the row that the pin-edge keep-out band
+already covered in part (94,891 to 91,925 um2 of free rows each). The
+derivative has not been routed or signed off with it. It changes the floorplan, so the whole flow runs again. The item stands
+in ``signoff/pending`` with its figure and cause, and the derivative is
+not signed off.
 
 Base revision with the changed scripts
 --------------------------------------

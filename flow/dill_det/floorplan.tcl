@@ -126,7 +126,7 @@ foreach {engine side half} {0 west north 1 west south 2 east north 3 east south}
 }
 
 # No rows under the macros or in the slivers beside them.
-cut_rows -halo_width_x $side_keepout -halo_width_y $edge_keepout -row_min_width 20
+cut_rows -halo_width_x $side_keepout -halo_width_y $row_halo -row_min_width 20
 
 # ----------------------------------------------------------------------------
 # Keep-outs

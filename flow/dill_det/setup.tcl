@@ -83,6 +83,7 @@ set edge_keepout  1.92
 # At 1.92 um beside a mirrored SRAM, the kit's deck found 1.68 um of PWell
 # between the cells' NWell and the SRAM's, against 1.8 um (NW.b1).
 set side_keepout  2.40
+set row_halo      $edge_keepout
 set site          CoreSite
 set row_height    3.78
 set macro_grid_x  3.36

@@ -31,6 +31,13 @@ set die_area_max  4970000
 # to 29 rows) to the cm_ram channel of the group (31 to 33 rows).
 set channel_trade 2
 
+# The first row above the back edge of engines 0 and 2's even cm_ram, where
+# the narrower alpha_ram leaves a notch, starts 2.18 um above the SRAM and
+# is mirrored, so its NWell faces the SRAM's across less than the 1.8 um of
+# PWell that NW.b1 asks (58 markers, record 24). Rows are cut 2.40 um from
+# macro tops and bottoms, as from their sides, which removes that row.
+set row_halo      2.40
+
 # ----------------------------------------------------------------------------
 # Repair aims
 # ----------------------------------------------------------------------------

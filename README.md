@@ -31,8 +31,10 @@ of commit 0caec65) passed 28 checks, timing, transition, clocks, IR drop,
 LVS, gate simulation, equiv and rtl among them, and failed on the kit's
 DRC deck with 58 markers of NW.b1 along two 80 um notches beside engines 0
 and 2's SRAMs, where a mirrored row meets an SRAM's back edge. The item
-stands in `signoff/pending` with its cause and the planned fix, which
-changes the derivative's floorplan and has not been run. Every own check
+stands in `signoff/pending` with its cause. The fix, a row cut of 2.40 um
+at macro tops and bottoms, is in the derivative's settings and removes
+that row at placement (record 24), but the derivative has not been routed
+or signed off with it. Every own check
 of the derivative passed on the same database, each with its failing run.
 No clean `make signoff` of release 1.1 has run yet.
 
