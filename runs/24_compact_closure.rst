@@ -214,6 +214,18 @@ again at global route, whose legalization decides the orientation anew.
 The repair stages read sign-off's extraction through the base
 configuration, whose files point at ``build/dill_det``; its ``7_route``
 and ``7_repair_1`` were the same files by MD5, so the extraction was the
-same. The ECO revision's rebuild from this database with the changed ECO
-scripts (``make eco ECO_BASE=build/base_check ECO_BUILD=build/base_check_eco``)
-was still running when this record was written.
+same. The ECO revision was then rebuilt from this database with the changed
+ECO scripts (``make eco ECO_BASE=build/base_check
+ECO_BUILD=build/base_check_eco``, 4 threads). Its rounds printed record
+20's lines, and its ``8_final`` database, DEF, netlist and GDS are equal by
+MD5 to record 20's ECO revision::
+
+    eco: start, setup WNS 0.051 ns, TNS 0.00 ns, hold WNS 0.020 ns, TNS 0.000 ns, 1 slew violations
+    eco: 158 nets routed again
+    eco: start, setup WNS 0.058 ns, TNS 0.00 ns, hold WNS 0.021 ns, TNS 0.000 ns, 0 slew violations
+    eco: 6 nets routed again
+
+The row cut of the next commit reaches the base's floorplan as the same
+command (``row_halo`` is the base's 1.92 um keep-out), and the base was
+not run again with it. Neither rebuild is a clean ``make signoff``: the
+hand-off views and sign-off runs of release 1.0 were not repeated.

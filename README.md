@@ -162,9 +162,11 @@ rule, which counted antenna diodes; the check now leaves them out, as
 sign-off's electrical check does (record 24).
 
 The base's flow with the changed scripts was run again from synthesis to
-the final stage in a separate folder, and its `8_final` database, DEF,
-netlist and GDS came out bit for bit equal to record 20's (record 24).
-No clean `make signoff` has run on these scripts yet.
+the final stage in a separate folder, and then the ECO revision from it.
+Both `8_final` databases, DEFs, netlists and GDS files came out bit for bit
+equal to record 20's (record 24). No clean `make signoff` has run on these
+scripts yet, so release 1.0's sign-off and hand-off were not repeated on
+them.
 
 The block holds about 2.4 times the planned 32,000 cells; the
 specification's size section gives the units and an estimate for the
