@@ -218,8 +218,7 @@ compact-reset-x-netlist: compact-final
 
 compact-own-checks: compact-check-floorplan compact-check-floorplan-fault compact-check-clocks compact-check-clocks-fault \
                     compact-scan-shift compact-scan-shift-fault compact-reset-x-netlist reset-x-fault \
-                    compact-hold-share compact-hold-share-fault compact-check-clocks compact-scan-shift compact-scan-shift-fault \
-        compact-reset-x-netlist compact-own-checks release-compact signoff-release1 signoff-compact
+                    compact-hold-share compact-hold-share-fault
 
 # Hold-buffer share of the final layout, by the ECO revision's own check
 compact-hold-share: compact-final
