@@ -64,9 +64,9 @@ foreach clock {clk sample_clk} {
 # Fanout of the tree
 # ----------------------------------------------------------------------------
 
-# The Liberty fanout limit of 8 holds on clock nets as well. Antenna
-# diodes carry no fanout load, as sign-off's electrical check counts them,
-# so they are left out.
+# The Liberty fanout limit of 8 holds on clock nets as well. Sign-off's
+# electrical check counts antenna diodes as capacitance, not as fanout, so
+# they are left out here too.
 set widest 0
 set clock_nets 0
 foreach net [[block] getNets] {

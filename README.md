@@ -262,7 +262,7 @@ and GNU make, with the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make own-checks`       | the project's own checks (scan shift, four-state reset, clocks and SRAM advance, floorplan, unit equivalence, clock-gate idle rules), each with a run that must fail |
 | `make eco-checks`       | the ECO's own budget checks (instances touched, hold-buffer area, macros and grid unchanged), with `eco-checks-fault` |
 | `make signoff-release1` | release 1.0: both revisions to GDS, both sign-off runs, the own checks and the hand-off views (about 4 hours on 15 cores) |
-| `make signoff-compact`  | the derivative to GDS, its sign-off run, its own checks and its hand-off views (about 3 hours) |
+| `make signoff-compact`  | the derivative to GDS, its sign-off run, its own checks and its hand-off views (about 3.5 hours, estimated from record 24's stage times) |
 | `make signoff`          | both parts, one after the other; each part also runs alone from a clean checkout |
 | `make release`          | release 1.0's sign-off runs again with the release bars (`--release`), on the databases that `make signoff` built |
 | `make release-compact`  | the derivative's sign-off run with the release bars |
