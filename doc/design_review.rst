@@ -97,7 +97,7 @@ the run or test that covers it.
          end, with channels of about 24 rows.
    D2    At the flow's 25% margin repair aims at     serious   Repair aims at 0.80 ns, detour nets are     sign-off's electrical check at 0.9 ns;
          0.675 ns and spends area. Release 1.0's               found at 0.8 ns at global route, and the    the slew count before and after the
-         rounds aimed at 0.9 ns still left a pin               flow ends with the ECO revision's rounds    final rounds
+         rounds aimed at 0.9 ns still left a pin               flow ends with the ECO revision's rounds    final rounds (records 24 and 25)
          at 1.110 ns on a net that detours round               until no core pin is over 0.9 ns.
          an SRAM strip, and a smaller outline does
          not shorten such detours.
@@ -105,7 +105,7 @@ the run or test that covers it.
          slow fails SRAM input hold at 0.06 ns. A              and the 5% derate (0.95 to 1.40 ns slow,    window, with its fault run; SRAM
          tree at 0.75 ns slow gives about 0.33 ns              0.42 to 0.65 ns fast), trimmed on the       input hold slack at fast; loop setup
          at fast, about 0.05 ns short on release               extracted route. Every hold repair keeps    slack before and after each hold
-         1.0's worst input, and its hold buffers               its cells out of the loop boxes.            repair
+         1.0's worst input, and its hold buffers               its cells out of the loop boxes.            repair (record 25)
          would land in channels beside the
          recursion loops.
    D4    The first overflow remedies do not fit.     serious   Remedies that fit the outline: density      records 21 to 23, placement and
@@ -116,7 +116,7 @@ the run or test that covers it.
          is.
    D5    Changing shared flow scripts for the        minor     Every changed setting is a per-block        the clean ``make signoff`` record,
          derivative (repair aims, the clock check's            setting, and the derivative has its own     base and ECO DEF and netlist sums
-         fixed window) breaks release 1.0's                    SDC at 0.06 ns and 0.9 ns. Section 8        compared with release 1.0's
+         fixed window) breaks release 1.0's                    SDC at 0.06 ns and 0.9 ns. Section 8        compared with release 1.0's (record 26)
          bit-for-bit rebuild, and the base SDC                 describes release 1.0 as placed.
          fixes 0.04 ns of hold uncertainty. The
          first draft placed release 1.0's shared

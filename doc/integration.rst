@@ -222,8 +222,8 @@ The base revision of release 1.0 carries no metal fill. Its final stage
 closes the rows with filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``)
 and streams the layout without fill shapes on any layer. The ECO revision
 fills its rows again in the same way after its edits and carries no metal
-fill either. The derivative uses the same final stage, so it will carry
-filler cells only.
+fill either. The derivative uses the same final stage and carries
+filler cells only, with no metal fill (record 25).
 
 None of the sign-off configurations checks metal density, so the chip's
 density check and fill cover the block's outline. The chip's fill may
@@ -239,15 +239,16 @@ Release 1.0 is signed off in both its revisions. The base revision ships in
 the engineering samples. The ECO revision is the production revision of
 release 1.0, a script on the base's final routed database with the RTL
 unchanged. The derivative is for receivers that pay die area per channel.
-It is built in its own flow to the ECO revision's targets and is not yet
-signed off. The table below lists how the three differ.
+It is built in its own flow to the ECO revision's targets and is signed
+off in release 1.1 (record 25). The table below lists how the three
+differ.
 
 .. table:: Revisions
 
    ===============================  ======================  ======================  ==========================
    Item                             1.0 base                1.0 ECO                 Derivative
    ===============================  ======================  ======================  ==========================
-   State                            signed off              signed off              not yet signed off
+   State                            signed off (1.0)        signed off (1.0)        signed off (1.1)
    Serves                           engineering samples     production              receivers that pay die
                                                                                     area per channel
    Hold uncertainty                 0.04 ns                 0.06 ns                 0.06 ns
@@ -274,9 +275,8 @@ The derivative has the ports, pin order, clocks, port budgets, resets,
 test access and layers of release 1.0, so sections 4, 6 and 8 hold for it
 unchanged. Section 3 holds as well, except its clock arrivals and input
 hold times, which belong to release 1.0's tree. The derivative's clock
-arrivals and hand-off views come from its own final database (record 24),
-which is not yet signed off: its sign-off run failed on 58 DRC markers of the kit's
-deck (NW.b1) beside two SRAM edges. Its outline, pin positions and supply
+arrivals and hand-off views come from its own final database, signed off
+in release 1.1 (record 25). Its outline, pin positions and supply
 stripes differ from release 1.0's. They are taken from the floorplan
 database of its first trial (record 21), and the later trials kept them.
 
@@ -334,17 +334,17 @@ the ``VDD`` stripes. The chip connects every stripe from TopMetal2 along
 its length, as for release 1.0.
 
 Sign-off's static analysis of the derivative's final database (record
-24), fed from its TopMetal1 pins, gives the drop below. The derivative
+25), fed from its TopMetal1 pins, gives the drop below. The derivative
 carries the same logic through 73 stripes instead of 80.
 
 .. table:: Static drop inside the derivative
 
-   =======  ==========  ==========  =====================================
+   =======  ==========  ==========  ===============================================
    Rail     Drop (mV)   Drop (%)    Worst point
-   =======  ==========  ==========  =====================================
-   ``VDD``  1.38        0.115       ``sram_diode_3704`` (2794.8, 612.36)
-   ``VSS``  0.87        0.072       ``clkbuf_6_42_0_clk_regs`` (2730, 608.97)
-   =======  ==========  ==========  =====================================
+   =======  ==========  ==========  ===============================================
+   ``VDD``  1.46        0.122       ``clkbuf_leaf_98_clk_regs`` (723.12, 1414.23)
+   ``VSS``  0.99        0.082       ``sram_diode_2400`` (2296.56, 1145.34)
+   =======  ==========  ==========  ===============================================
 
 The block is given 0.25% of each rail, about twice its measured drop, so
 the chip's grid and package must keep the drop at every stripe within

@@ -627,7 +627,9 @@ buffers. Rows are cut 2.40 um from the tops and bottoms of the macros, as
 from their sides. With release 1.0's 1.92 um, the row above the back edge
 of engines 0 and 2's even ``cm_ram``, where the narrower ``alpha_ram``
 leaves a notch, is a mirrored row whose NWell faces the SRAM across less
-than the 1.8 um of PWell that the kit's NW.b1 rule asks (record 24).
+than the 1.8 um of PWell that the kit's NW.b1 rule asks (record 24). With
+2.40 um that row is gone, and the kit's deck left no marker on the routed
+derivative (record 25).
 
 The spine between the two fields is 1,224.80 um wide beside the
 ``cm_ram`` macros (release 1.0: 1,466.72 um), 1,387.09 um beside

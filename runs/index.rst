@@ -11,9 +11,13 @@ is at the slow corner for setup and at the fast corner for hold, with the
 flow's own parasitics unless the record says otherwise. The DRC column
 counts the router's violations. Records 16, 17, 19 and 20 hold both revisions; their
 rows give the base's figures, and the ECO's are those of record 15, whose
-database record 16 rebuilt bit for bit. Records 21 to 24 hold the compact
-derivative, whose sign-off run of record 24 failed on 58 DRC markers of
-the kit's deck (NW.b1) that the router does not see.
+database record 16 rebuilt bit for bit. Records 21 to 25 hold the compact
+derivative: its sign-off run of record 24 failed on 58 DRC markers of the
+kit's deck (NW.b1) that the router does not see, and record 25 rebuilt it
+with rows cut further from the macros, from a clean checkout, and signed
+it off. Record 26 is release 1.0's part of the same clean ``make
+signoff``, which rebuilt both revisions of record 20 bit for bit; its row
+gives the base's figures.
 
 =========================== =========== ========= ========= ========= ========== ===== =============
 Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   area (um2)
@@ -42,6 +46,8 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 `22_compact_channel_trade`_ global rt.  n/a       n/a       n/a       21         n/a   n/a
 `23_compact_own_channels`_  global rt.  +0.207    0         -0.009    0          n/a   1,561,923
 `24_compact_closure`_       sign-off    +0.336    0         +0.045    0          0     1,570,996
+`25_compact_clean`_         sign-off    +0.322    0         +0.038    0          0     1,578,120
+`26_clean_split`_           sign-off    +0.051    0         +0.040    0          0     1,557,400
 =========================== =========== ========= ========= ========= ========== ===== =============
 
 .. _01_first_place: 01_first_place.rst
@@ -68,3 +74,5 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 .. _22_compact_channel_trade: 22_compact_channel_trade.rst
 .. _23_compact_own_channels: 23_compact_own_channels.rst
 .. _24_compact_closure: 24_compact_closure.rst
+.. _25_compact_clean: 25_compact_clean.rst
+.. _26_clean_split: 26_clean_split.rst

@@ -20,25 +20,41 @@ failing run. `signoff run --release` ended SIGNOFF PASS on both
 configurations on the same databases (record `runs/19_release_pass`).
 `signoff/pending` is empty.
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 adds the compact derivative `dill_det_compact`: the same
-design in a die of 4,959,764 um2, 84.8% of release 1.0's, built in its own
-flow to 0.06 ns of hold uncertainty and 0.9 ns of transition at the slow
-corner (specification, section 8). It is not signed off and release 1.1 is
-not declared. Its sign-off run (record `runs/24_compact_closure`, database
-of commit 0caec65) passed 28 checks, timing, transition, clocks, IR drop,
-LVS, gate simulation, equiv and rtl among them, and failed on the kit's
-DRC deck with 58 markers of NW.b1 along two 80 um notches beside engines 0
-and 2's SRAMs, where a mirrored row meets an SRAM's back edge. The item
-stands in `signoff/pending` with its cause. The fix, a row cut of 2.40 um
-at macro tops and bottoms, is in the derivative's settings and removes
-that row at placement (record 24), but the derivative has not been routed
-or signed off with it. Every own check
-of the derivative passed on the same database, each with its failing run.
-No clean `make signoff` of release 1.1 has run yet.
+Release 1.1 is commit 7e37366. It adds the compact derivative
+`dill_det_compact`: the same design (RTL, testbench, ports and pin order,
+clocks, modes, scan, 16 SRAMs, layers) in a die of 4,959,764 um2, 84.8% of
+release 1.0's, built in its own flow to 0.06 ns of hold uncertainty and
+0.9 ns of transition at the slow corner, with no separate ECO revision
+(specification, section 8).
 
-![routed dill_det_compact](runs/route_compact.png)
+`make signoff` runs in two parts, each from a clean checkout with one
+command (record `runs/26_clean_split`):
+
+- `make signoff-release1` rebuilt the base and the ECO revision bit for
+  bit (DEF, netlist, database and GDS digest equal to record 20's), and
+  both passed sign-off, the own checks, the ECO checks and the hand-off
+  checks, each with its failing run (214 minutes; the base's lock check
+  ran in a run of its own, since its folder was not yet beside the clone
+  when the base's sign-off started).
+- `make signoff-compact` built the derivative with its rows cut 2.40 um
+  from the macros, and the kit's DRC deck left no marker; the run's
+  sign-off failed only on the pending row that the cut made stale and on
+  one figure recorded from the earlier database. After the commit that
+  emptied the list and recorded the new figures (7e37366), the same
+  command in the same clone, with every flow stage up to date, ended
+  SIGNOFF PASS with its own checks and hand-off views (record
+  `runs/25_compact_clean`).
+
+`signoff run signoff/dill_det_compact.toml --release` (`make
+release-compact`) ended SIGNOFF PASS on the same database, 30 checks with
+the lock; at a release of over 10,000 cells sign-off leaves the kit's
+extra DRC rules out, which the normal run above ran (record 25). Release
+1.0 stays as it was, and its figures below are unchanged.
+`signoff/pending` is empty.
+
+![routed dill_det_compact, record 25](runs/route_compact.png)
 
 ## Targets and results
 
@@ -50,25 +66,25 @@ the specification's targets against the measured figures of each revision
 and the run that produced them. Timing is from `signoff run` in both modes
 at the slow, typical and fast corners, on sign-off's extraction.
 
-| Target                                   | Limit (base / ECO)        | Base                     | ECO                      | Derivative (record 24)   |
+| Target                                   | Limit (base / ECO)        | Base                     | ECO                      | Derivative (record 25)   |
 |------------------------------------------|---------------------------|--------------------------|--------------------------|--------------------------|
 | longest pass (`bench_pass_cycles`)       | at most 640 cycles        | 624                      | 624 (same RTL)           | 624                      |
 | throughput at P = 8                      | at least 40 Mb/s          | 40.52                    | 40.52 (same RTL)         | 40.52                    |
 | line and branch coverage                 | 90% each                  | 99.8%, 99.3%             | same RTL                 | 99.8%, 99.3%             |
-| mutants, all and control logic           | 26 of 30, 14 of 20        | 28 of 30, 18 of 20       | same RTL                 | 28 of 30, 18 of 20       |
-| setup slack, slow                        | at least 0                | +0.051 ns                | +0.058 ns                | +0.336 ns                |
-| hold slack, worst corner                 | at least 0 with 0.04 / 0.06 ns | +0.040 ns (fast)    | +0.021 ns (fast)         | +0.045 ns (fast, 0.06 ns) |
-| transition on core nets, slow            | 1.2 / 0.9 ns              | 1.110 ns, 1 pin over 0.9 | 0.841 ns, no pin over 0.9 | 0.860 ns, no pin over 0.9 (0.9 ns limit) |
+| mutants, all and control logic           | 26 of 30, 14 of 20        | 28 of 30, 18 of 20       | same RTL                 | 29 of 30 (1 proved equivalent), 18 of 20 |
+| setup slack, slow                        | at least 0                | +0.051 ns                | +0.058 ns                | +0.322 ns                |
+| hold slack, worst corner                 | at least 0 with 0.04 / 0.06 ns | +0.040 ns (fast)    | +0.021 ns (fast)         | +0.038 ns (fast, 0.06 ns) |
+| transition on core nets, slow            | 1.2 / 0.9 ns              | 1.110 ns, 1 pin over 0.9 | 0.841 ns, no pin over 0.9 | 0.893 ns, no pin over 0.9 (0.9 ns limit) |
 | load on core nets and SRAM pins          | Liberty limits            | no miss                  | no miss                  | no miss                  |
-| clock pin transition, typical            | at most 150 ps            | 59 ps (no miss)          | 59 ps, tree frozen       | 87 ps (no miss)          |
-| SRAM clock advance (own check)           | 0.75 to 1.25 ns slow      | 0.993 to 1.188 ns        | tree frozen              | 1.102 to 1.336 ns slow, 0.497 to 0.583 ns fast (window 0.95 to 1.40, 0.42 to 0.65) |
-| LVS, routing, antennas, IR drop, gate simulation | pass              | pass                     | pass                 | pass (IR drop 0.115%)    |
-| DRC (kit deck)                           | no marker                 | 0 markers                | 0 markers                  | 58 markers (NW.b1), pending |
+| clock pin transition, typical            | at most 150 ps            | 59 ps (no miss)          | 59 ps, tree frozen       | 73 ps (no miss)          |
+| SRAM clock advance (own check)           | 0.75 to 1.25 ns slow      | 0.993 to 1.188 ns        | tree frozen              | 1.142 to 1.331 ns slow, 0.525 to 0.608 ns fast (window 0.95 to 1.40, 0.42 to 0.65) |
+| LVS, routing, antennas, IR drop, gate simulation | pass              | pass                     | pass                 | pass (IR drop 0.122%)    |
+| DRC (kit deck)                           | no marker                 | 0 markers                | 0 markers                  | 0 markers                |
 | instances touched by the ECO             | at most 4%                | n/a                      | 82 of 96,385 (0.09%)     | n/a                      |
-| hold buffers                             | at most 10% of cell area  | n/a                      | 1.85% (1 added by the ECO) | 2.10%                  |
+| hold buffers                             | at most 10% of cell area  | n/a                      | 1.85% (1 added by the ECO) | 2.60%                    |
 | outline, die                             | 1.6:1, 5,848,000 to 5,848,400 um2 (derivative: at most 4,970,000 um2) | 3,057.60 x 1,912.68 um | frozen | 2,815.68 x 1,761.48 um, 4,959,764 um2 |
-| standard cells                           | about 32,000              | 77,027 synthesized       | 57 added, 25 resized     | 77,027 synthesized (the base's netlist), 97,520 placed |
-| sign-off, `make signoff` and `--release` | SIGNOFF PASS              | SIGNOFF PASS             | SIGNOFF PASS             | SIGNOFF FAIL on drc alone; `--release` not run |
+| standard cells                           | about 32,000              | 77,027 synthesized       | 57 added, 25 resized     | 77,027 synthesized (the base's netlist), 98,111 placed |
+| sign-off, `make signoff` and `--release` | SIGNOFF PASS              | SIGNOFF PASS             | SIGNOFF PASS             | SIGNOFF PASS (`make signoff-compact`, `make release-compact`) |
 
 The figures are from one `make signoff` on a clean checkout that ended at
 release commit 7ecba23 (record `runs/20_clean_signoff`): sign-off's
@@ -81,10 +97,17 @@ transition (1.110 ns, record `runs/11_base_closure`, commit 9187902) and
 the ECO's worst core transition and cells added and resized (0.841 ns, 57
 and 25, record `runs/15_eco_signoff`, commit 2a5d123, `make eco-reports`
 and `make eco-checks`). The testbench figures come from the base's
-sign-off run on the same RTL. The derivative's figures are from its
-sign-off run, own checks and slew count on the database that commit
-0caec65 built (record `runs/24_compact_closure`); its slew figure is the
-slew count on sign-off's extraction after the final loop.
+sign-off run on the same RTL. The derivative's figures are from record
+`runs/25_compact_clean`: the sign-off run, own checks and hand-off of
+`make signoff-compact` on the database that a clean checkout of commit
+26cc508 built, signed off at commit 7e37366, whose changes from 26cc508
+(the pending list and the recorded figures) no flow stage reads. Its
+transition figure is sign-off's electrical check (the flow's slew count
+read 0.890 ns on its own extraction). Its mutant figure differs from the
+base's column: in the derivative's runs and in the base's run of record
+26, sign-off proved one surviving mutant (`rtl/metric_unit.sv`, line 203)
+equivalent, which it did not in record 20 or in the ECO's run of record
+26, on the same RTL and testbench; the cause was not traced.
 
 ## State
 
@@ -156,17 +179,21 @@ Global routing overflowed on the first two trials in engine 1's `cm_ram`
 channel (records 21 and 22), where 46 metric port registers of engine 0
 had been pulled by the broadcast write word; a placement step now mirrors
 such cells into their own channel, and the third trial routed with no
-overflow (record 23). The loop found two pins over 0.9 ns and mended them
-with one buffer. The derivative's first clock check failed on its fanout
-rule, which counted antenna diodes; the check now leaves them out, as
-sign-off's electrical check does (record 24).
+overflow (record 23). In record 24 the loop found two pins over 0.9 ns
+and mended them with one buffer; the derivative's first clock check
+failed on its fanout rule, which counted antenna diodes, and the check now
+leaves them out, as sign-off's electrical check does. That run's sign-off
+failed on 58 NW.b1 markers of the kit's deck, where a mirrored row met
+the back edge of an SRAM in a notch beside engines 0 and 2. The
+derivative now cuts rows 2.40 um from the tops and bottoms of the macros
+(1.92 um before), and record 25 rebuilt it from a clean checkout with
+that cut: no DRC marker, setup +0.322 ns, hold +0.038 ns at 0.06 ns, no
+core pin over 0.9 ns before or after the loop, SIGNOFF PASS.
 
-The base's flow with the changed scripts was run again from synthesis to
-the final stage in a separate folder, and then the ECO revision from it.
-Both `8_final` databases, DEFs, netlists and GDS files came out bit for bit
-equal to record 20's (record 24). No clean `make signoff` has run on these
-scripts yet, so release 1.0's sign-off and hand-off were not repeated on
-them.
+The same clean `make signoff`'s release 1.0 part (record 26) rebuilt the
+base and the ECO revision with the changed scripts bit for bit (DEF,
+netlist, database and GDS digest equal to record 20's) and passed both
+sign-off runs, the own checks, the ECO checks and the hand-off checks.
 
 The block holds about 2.4 times the planned 32,000 cells; the
 specification's size section gives the units and an estimate for the
@@ -202,31 +229,36 @@ Endpoint: u_engine1.u_metric_port.u_even.dout[14]$_DFF_P_
    0.0396   slack (MET)
 ```
 
-The derivative's worst setup path at the slow corner and worst hold path
-at the fast corner, with 0.06 ns of hold uncertainty (sign-off's reports,
-functional mode, record 24), trimmed to their ends:
+The derivative's worst setup path at the slow corner (functional mode)
+and worst hold path at the fast corner with 0.06 ns of hold uncertainty (a
+scan shift path, shift mode; the functional mode's worst is the same path
+at +0.0377 ns), from sign-off's reports of record 25, trimmed to their
+ends:
 
 ```
-Startpoint: u_engine2.u_metric_port.issue_valid[1]$_DFF_PN0_
-Endpoint: u_engine2.u_backward_metric_buffer.entry[0][4]$_DFFE_PP_
-   2.8331 ^ u_engine2.u_metric_port.issue_valid[1]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
-   3.2272 ^ u_engine2.u_metric_port.issue_valid[1]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
-  10.0982 v u_engine2.u_backward_metric_buffer.entry[0][4]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)
-  10.0982   data arrival time
-  11.0407 ^ u_engine2.u_backward_metric_buffer.entry[0][4]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
+Startpoint: u_engine0.u_metric_port.issue_valid[1]$_DFF_PN0_
+Endpoint: u_engine0.u_forward_metric_buffer.entry[1][11]$_DFFE_PP_
+   2.9109 ^ u_engine0.u_metric_port.issue_valid[1]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+   3.2664 ^ u_engine0.u_metric_port.issue_valid[1]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+   9.9365 v u_engine0.u_forward_metric_buffer.entry[1][11]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)
+   9.9365   data arrival time
+  10.8440 ^ u_engine0.u_forward_metric_buffer.entry[1][11]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
   -0.2600   clock uncertainty
-  10.4342   data required time
-   0.3360   slack (MET)
+  10.2583   data required time
+   0.3217   slack (MET)
 ```
 
 ```
-Startpoint: u_engine1.forward_step[8]$_DFFE_PN0P_
-Endpoint: u_engine1.u_backward.select_valid$_DFF_PN0_
-   1.1298 v u_engine1.forward_step[8]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
-   1.1303 v u_engine1.u_backward.select_valid$_DFF_PN0_/SCD (sg13g2_sdfrbpq_1)
-   1.1303   data arrival time
-   1.0858   data required time
-   0.0445   slack (MET)
+Startpoint: u_engine0.u_forward_metric_buffer.entry[1][19]$_DFFE_PP_
+Endpoint: u_engine0.u_metric_port.u_even.dout[13]$_DFF_P_
+   0.9589 ^ u_engine0.u_forward_metric_buffer.entry[1][19]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
+   1.1026 v u_engine0.u_forward_metric_buffer.entry[1][19]$_DFFE_PP_/Q (sg13g2_sdfrbpq_1)
+   1.3655 v u_engine0.u_metric_port.u_even.dout[13]$_DFF_P_/SCD (sg13g2_sdfrbpq_1)
+   1.3655   data arrival time
+   1.3726 ^ u_engine0.u_metric_port.u_even.dout[13]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+   0.0600   clock uncertainty
+   1.3278   data required time
+   0.0377   slack (MET)
 ```
 
 ## Floorplan
@@ -239,10 +271,11 @@ exchange in strips between the corner LLR banks.
 
 ![placed cells by unit](runs/place_units.png)
 
-The derivative's placed cells by unit, from its third trial (record 23),
-with each engine's metric port registers in its own `cm_ram` channel:
+The derivative's placed cells by unit (`make unit-picture` on its
+`4_place` of record 25), with each engine's metric port registers in its
+own `cm_ram` channel:
 
-![placed cells of the derivative by unit](runs/compact_place_units.png)
+![placed cells of the derivative by unit](runs/compact_place_units_clean.png)
 
 ## Use
 
@@ -261,9 +294,9 @@ and GNU make, with the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make handoff`          | GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of each revision, with the port check |
 | `make own-checks`       | the project's own checks (scan shift, four-state reset, clocks and SRAM advance, floorplan, unit equivalence, clock-gate idle rules), each with a run that must fail |
 | `make eco-checks`       | the ECO's own budget checks (instances touched, hold-buffer area, macros and grid unchanged), with `eco-checks-fault` |
-| `make signoff-release1` | release 1.0: both revisions to GDS, both sign-off runs, the own checks and the hand-off views (about 4 hours on 15 cores) |
-| `make signoff-compact`  | the derivative to GDS, its sign-off run, its own checks and its hand-off views (about 3.5 hours, estimated from record 24's stage times) |
-| `make signoff`          | both parts, one after the other; each part also runs alone from a clean checkout |
+| `make signoff-release1` | release 1.0: both revisions to GDS, both sign-off runs, the own checks and the hand-off views (214 minutes from a clean checkout, beside the derivative's part, record 26) |
+| `make signoff-compact`  | the derivative to GDS, its sign-off run, its own checks and its hand-off views (178 minutes from a clean checkout, beside release 1.0's part, record 25) |
+| `make signoff`          | both parts, one after the other (about seven hours, estimated from records 20 and 25); each part also runs alone from a clean checkout, which is how release 1.1 was built |
 | `make release`          | release 1.0's sign-off runs again with the release bars (`--release`), on the databases that `make signoff` built |
 | `make release-compact`  | the derivative's sign-off run with the release bars |
 | `make compact-final`    | the derivative: placement, tree, routing, two repair rounds, the final loop, fill and GDS in `build/dill_det_compact` |
