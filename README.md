@@ -195,6 +195,19 @@ base and the ECO revision with the changed scripts bit for bit (DEF,
 netlist, database and GDS digest equal to record 20's) and passed both
 sign-off runs, the own checks, the ECO checks and the hand-off checks.
 
+Known gaps of release 1.1: the derivative's clean part passed sign-off
+only in its second run in the same clone, after the commit that emptied
+the pending list and recorded its figures, with every flow stage up to
+date, not in one uninterrupted run; the two parts ran side by side, and
+`make signoff` as one command (both parts one after the other, about
+seven hours) has not run at release 1.1; the base's sign-off run and the
+derivative's first one found no lock folder beside the clone, so the
+lock was compared afterwards in runs of its own, which passed; the mutant
+figure differs between runs on the same RTL and the derivative's
+excepted endpoints differ from record 24's by two, neither traced; and
+the layout and congestion picture scripts share about 14 drawing lines
+that the duplicates tool lists.
+
 The block holds about 2.4 times the planned 32,000 cells; the
 specification's size section gives the units and an estimate for the
 two-recursion fallback.
