@@ -2,7 +2,8 @@ make signoff in two parts from clean checkouts: release 1.0 and the derivative
 =============================================================================
 
 ``make signoff`` now runs ``make signoff-release1`` and then ``make
-signoff-compact``, about six hours one after the other. Each part was run
+signoff-compact``, about seven hours one after the other (estimate at the
+end of this record). Each part was run
 from a clean checkout of its own, both at commit 26cc508, side by side on
 the machine's 15 cores. This record holds release 1.0's part and the
 sums against record 20; the derivative's part and its sign-off are

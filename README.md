@@ -66,7 +66,7 @@ the specification's targets against the measured figures of each revision
 and the run that produced them. Timing is from `signoff run` in both modes
 at the slow, typical and fast corners, on sign-off's extraction.
 
-| Target                                   | Limit (base / ECO)        | Base                     | ECO                      | Derivative (record 25)   |
+| Target                                   | Limit (base / ECO)        | Base                     | ECO                      | Derivative (record 25, 7e37366) |
 |------------------------------------------|---------------------------|--------------------------|--------------------------|--------------------------|
 | longest pass (`bench_pass_cycles`)       | at most 640 cycles        | 624                      | 624 (same RTL)           | 624                      |
 | throughput at P = 8                      | at least 40 Mb/s          | 40.52                    | 40.52 (same RTL)         | 40.52                    |
@@ -308,7 +308,7 @@ and GNU make, with the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make own-checks`       | the project's own checks (scan shift, four-state reset, clocks and SRAM advance, floorplan, unit equivalence, clock-gate idle rules), each with a run that must fail |
 | `make eco-checks`       | the ECO's own budget checks (instances touched, hold-buffer area, macros and grid unchanged), with `eco-checks-fault` |
 | `make signoff-release1` | release 1.0: both revisions to GDS, both sign-off runs, the own checks and the hand-off views (214 minutes from a clean checkout, beside the derivative's part, record 26) |
-| `make signoff-compact`  | the derivative to GDS, its sign-off run, its own checks and its hand-off views (178 minutes from a clean checkout, beside release 1.0's part, record 25) |
+| `make signoff-compact`  | the derivative to GDS, its sign-off run, its own checks and its hand-off views (178 minutes from a clean checkout, beside release 1.0's part, then 49 minutes for its second sign-off run after the data commit, record 25) |
 | `make signoff`          | both parts, one after the other (about seven hours, estimated from records 20 and 25); each part also runs alone from a clean checkout, which is how release 1.1 was built |
 | `make release`          | release 1.0's sign-off runs again with the release bars (`--release`), on the databases that `make signoff` built |
 | `make release-compact`  | the derivative's sign-off run with the release bars |
