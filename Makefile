@@ -32,7 +32,7 @@ check-clocks: final
 	  CHECK_DESIGN=$(BUILD)/8_final.odb CHECK_CORNER=$$corner CHECK_SPEF=$(BUILD)/8_final_$$corner.spef \
 	    openroad -exit -no_init flow/check_clocks.tcl >$(BUILD)/reports/check_clocks_$$corner.txt 2>&1 \
 	    || { grep -E '^(FAIL|clock|sram)' $(BUILD)/reports/check_clocks_$$corner.txt; exit 1; }; \
-	  grep -E '^(clock|sram  advance|sram  input|check_clocks)' $(BUILD)/reports/check_clocks_$$corner.txt; \
+	  grep -E '^(clock|sram  advance|sram  input|sram  paths|check_clocks)' $(BUILD)/reports/check_clocks_$$corner.txt; \
 	done
 
 # The placed design has no clock tree, so the check must fail on it.
@@ -173,75 +173,132 @@ $(addprefix compact-,$(COMPACT_STAGES)): compact-synth
 compact-signoff-early: compact-place
 	$(COMPACT_SIGNOFF) --early $(COMPACT_BUILD)/4_place.odb
 
-# The placed design has no clock tree, so the check must fail on it.
-compact-check-clocks-fault: compact-place
-	@if $(COMPACT_ENV) CHECK_DESIGN=$(COMPACT_BUILD)/4_place.odb CHECK_CORNER=slow \
-	    openroad -exit -no_init flow/check_clocks.tcl >$(COMPACT_BUILD)/check_clocks_fault.log 2>&1; then \
-	  echo "compact-check-clocks-fault: the check passed a design without a clock tree" >&2; exit 1; \
-	fi
-	@grep -m 3 '^FAIL' $(COMPACT_BUILD)/check_clocks_fault.log
-	@echo "compact-check-clocks-fault: a design without a clock tree fails, as it must"
-
 # The derivative's configuration with the release bars
 release-compact:
 	$(COMPACT_SIGNOFF) --release -j $(SIGNOFF_JOBS) --out build/release/dill_det_compact
 
 # ----------------------------------------------------------------------------
-# Own checks of the derivative, each with a run that must fail
+# Own checks of the production-target blocks, each with a run that must fail
 # ----------------------------------------------------------------------------
+
+# The derivative's and the grade's checks, named PREFIX-CHECK, on the
+# block of build folder BUILD and settings folder BLOCK:
+# $(call production_checks,PREFIX,BUILD,BLOCK)
+define production_checks
+# The placed design has no clock tree, so the check must fail on it.
+$(1)-check-clocks-fault: $(1)-place
+	@if FLOW_BUILD=$(2) FLOW_BLOCK=$(3) CHECK_DESIGN=$(2)/4_place.odb CHECK_CORNER=slow \
+	    openroad -exit -no_init flow/check_clocks.tcl >$(2)/check_clocks_fault.log 2>&1; then \
+	  echo "$(1)-check-clocks-fault: the check passed a design without a clock tree" >&2; exit 1; \
+	fi
+	@grep -m 3 '^FAIL' $(2)/check_clocks_fault.log
+	@echo "$(1)-check-clocks-fault: a design without a clock tree fails, as it must"
 
 # SRAM advance window and clock arrivals at both corners, on the final
 # stage's extraction
-compact-check-clocks: compact-final
+$(1)-check-clocks: $(1)-final
 	@for corner in slow fast; do \
-	  $(COMPACT_ENV) CHECK_DESIGN=$(COMPACT_BUILD)/8_final.odb CHECK_CORNER=$$corner \
-	    CHECK_SPEF=$(COMPACT_BUILD)/8_final_$$corner.spef openroad -exit -no_init flow/check_clocks.tcl \
-	    >$(COMPACT_BUILD)/reports/check_clocks_$$corner.txt 2>&1 \
-	    || { grep -E '^(FAIL|clock|sram)' $(COMPACT_BUILD)/reports/check_clocks_$$corner.txt; exit 1; }; \
-	  grep -E '^(clock|sram  advance|sram  input|check_clocks)' $(COMPACT_BUILD)/reports/check_clocks_$$corner.txt; \
+	  FLOW_BUILD=$(2) FLOW_BLOCK=$(3) CHECK_DESIGN=$(2)/8_final.odb CHECK_CORNER=$$$$corner \
+	    CHECK_SPEF=$(2)/8_final_$$$$corner.spef openroad -exit -no_init flow/check_clocks.tcl \
+	    >$(2)/reports/check_clocks_$$$$corner.txt 2>&1 \
+	    || { grep -E '^(FAIL|clock|sram)' $(2)/reports/check_clocks_$$$$corner.txt; exit 1; }; \
+	  grep -E '^(clock|sram  advance|sram  input|sram  paths|check_clocks)' $(2)/reports/check_clocks_$$$$corner.txt; \
 	done
 
-compact-scan-shift: compact-final
-	@FLOW_BUILD=$(COMPACT_BUILD) tests/scan_shift/run.sh $(COMPACT_BUILD)/8_final.v
+$(1)-scan-shift: $(1)-final
+	@FLOW_BUILD=$(2) tests/scan_shift/run.sh $(2)/8_final.v
 
 # One flop's scan input is tied low in a copy of the netlist.
-compact-scan-shift-fault: compact-final
-	@mkdir -p $(COMPACT_BUILD)/scan_shift
-	@python3 tests/scan_shift/cut_chain.py $(COMPACT_BUILD)/8_final.v $(COMPACT_BUILD)/scan_shift/cut_chain.v
-	@if FLOW_BUILD=$(COMPACT_BUILD) tests/scan_shift/run.sh $(COMPACT_BUILD)/scan_shift/cut_chain.v; then \
-	  echo "compact-scan-shift-fault: a cut chain passed" >&2; exit 1; \
+$(1)-scan-shift-fault: $(1)-final
+	@mkdir -p $(2)/scan_shift
+	@python3 tests/scan_shift/cut_chain.py $(2)/8_final.v $(2)/scan_shift/cut_chain.v
+	@if FLOW_BUILD=$(2) tests/scan_shift/run.sh $(2)/scan_shift/cut_chain.v; then \
+	  echo "$(1)-scan-shift-fault: a cut chain passed" >&2; exit 1; \
 	fi
-	@echo "compact-scan-shift-fault: a cut chain fails, as it must"
+	@echo "$(1)-scan-shift-fault: a cut chain fails, as it must"
 
-compact-reset-x-netlist: compact-final
-	@tests/reset_x/run.sh --netlist $(COMPACT_BUILD)/8_final.v
+$(1)-reset-x-netlist: $(1)-final
+	@tests/reset_x/run.sh --netlist $(2)/8_final.v
 
-compact-own-checks: compact-check-floorplan compact-check-floorplan-fault compact-check-clocks compact-check-clocks-fault \
-                    compact-scan-shift compact-scan-shift-fault compact-reset-x-netlist reset-x-fault \
-                    compact-hold-share compact-hold-share-fault
+$(1)-own-checks: $(1)-check-floorplan $(1)-check-floorplan-fault $(1)-check-clocks $(1)-check-clocks-fault \
+                    $(1)-scan-shift $(1)-scan-shift-fault $(1)-reset-x-netlist reset-x-fault \
+                    $(1)-hold-share $(1)-hold-share-fault
 
 # Hold-buffer share of the final layout, by the ECO revision's own check
-compact-hold-share: compact-final
-	@mkdir -p $(COMPACT_BUILD)/hold_check
-	@FACTS_DB=$(COMPACT_BUILD)/8_final.odb FACTS_OUT=$(COMPACT_BUILD)/hold_check/final.facts \
-	  openroad -exit -no_init flow/lib/eco_facts.tcl >$(COMPACT_BUILD)/hold_check/facts.log 2>&1 \
-	  || { tail -n 20 $(COMPACT_BUILD)/hold_check/facts.log; exit 1; }
-	@python3 flow/check_eco.py --hold-only $(COMPACT_BUILD)/hold_check/final.facts
+$(1)-hold-share: $(1)-final
+	@mkdir -p $(2)/hold_check
+	@FACTS_DB=$(2)/8_final.odb FACTS_OUT=$(2)/hold_check/final.facts \
+	  openroad -exit -no_init flow/lib/eco_facts.tcl >$(2)/hold_check/facts.log 2>&1 \
+	  || { tail -n 20 $(2)/hold_check/facts.log; exit 1; }
+	@python3 flow/check_eco.py --hold-only $(2)/hold_check/final.facts
 
 # 20,000 delay cells added to a copy of the facts must break the share.
-compact-hold-share-fault: compact-hold-share
+$(1)-hold-share-fault: $(1)-hold-share
 	@awk -v count=20000 'BEGIN { FS = OFS = "\t" } { print } \
-	  $$1 == "inst" && $$3 == "sg13g2_dlygate4sd3_1" && !width { width = $$9; height = $$10 } \
+	  $$$$1 == "inst" && $$$$3 == "sg13g2_dlygate4sd3_1" && !width { width = $$$$9; height = $$$$10 } \
 	  END { if (!width) exit 2; for (number = 0; number < count; number++) \
 	    print "inst", "fault_hold_" number, "sg13g2_dlygate4sd3_1", "CORE", 0, 0, "R0", "PLACED", width, height }' \
-	  $(COMPACT_BUILD)/hold_check/final.facts >$(COMPACT_BUILD)/hold_check/fault.facts \
-	  || { echo "compact-hold-share-fault: no delay cell in the facts to copy" >&2; exit 1; }
-	@if python3 flow/check_eco.py --hold-only $(COMPACT_BUILD)/hold_check/fault.facts >$(COMPACT_BUILD)/hold_check/fault.txt; then \
-	  echo "compact-hold-share-fault: 20,000 added delay cells passed" >&2; exit 1; \
+	  $(2)/hold_check/final.facts >$(2)/hold_check/fault.facts \
+	  || { echo "$(1)-hold-share-fault: no delay cell in the facts to copy" >&2; exit 1; }
+	@if python3 flow/check_eco.py --hold-only $(2)/hold_check/fault.facts >$(2)/hold_check/fault.txt; then \
+	  echo "$(1)-hold-share-fault: 20,000 added delay cells passed" >&2; exit 1; \
 	fi
-	@grep '^FAIL hold:' $(COMPACT_BUILD)/hold_check/fault.txt \
-	  || { echo "compact-hold-share-fault: the check failed for another reason" >&2; cat $(COMPACT_BUILD)/hold_check/fault.txt; exit 1; }
-	@echo "compact-hold-share-fault: 20,000 added delay cells break the hold share, as it must"
+	@grep '^FAIL hold:' $(2)/hold_check/fault.txt \
+	  || { echo "$(1)-hold-share-fault: the check failed for another reason" >&2; cat $(2)/hold_check/fault.txt; exit 1; }
+	@echo "$(1)-hold-share-fault: 20,000 added delay cells break the hold share, as it must"
+endef
+
+$(eval $(call production_checks,compact,$(COMPACT_BUILD),flow/dill_det_compact))
+
+# ----------------------------------------------------------------------------
+# 130 MHz speed grade
+# ----------------------------------------------------------------------------
+
+# The grade dill_det_fast has its own design file, synthesis at 7.692 ns
+# and settings, in the production revision's die (flow/fast.mk).
+FAST         := $(MAKE) --no-print-directory -f flow/fast.mk
+FAST_BUILD   := build/dill_det_fast
+FAST_SIGNOFF := signoff run signoff/dill_det_fast.toml
+FAST_STAGES  := synth floorplan gplace place cts grt route repair loop final gds checks check-floorplan check-floorplan-fault \
+                congestion slew-count
+
+.PHONY: $(addprefix fast-,$(FAST_STAGES)) fast-test fast-signoff-early fast-check-clocks-fault fast-check-clocks \
+        fast-scan-shift fast-scan-shift-fault fast-reset-x-netlist fast-hold-share fast-hold-share-fault fast-own-checks \
+        synth-digest synth-digest-fault
+
+$(addprefix fast-,$(FAST_STAGES)):
+	@$(FAST) $(@:fast-%=%)
+
+# The grade's bench, coverage and mutants on its own RTL
+fast-test:
+	$(FAST_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_fast_test
+
+fast-signoff-early: fast-place
+	$(FAST_SIGNOFF) --early $(FAST_BUILD)/4_place.odb
+
+$(eval $(call production_checks,fast,$(FAST_BUILD),flow/dill_det_fast))
+
+# Release 1.0's synthesized netlist, which the grade's design file and
+# synthesis setting must leave as it was
+RELEASE1_SYNTH_MD5 := 4fb086f0abeff328574d18ad30fc568c
+
+SYNTH_DIGEST_FILE  ?= build/dill_det/1_synth.v
+
+synth-digest: synth
+	@digest=$$(md5sum <$(SYNTH_DIGEST_FILE) | cut -d' ' -f1); \
+	if [ "$$digest" != "$(RELEASE1_SYNTH_MD5)" ]; then \
+	  echo "synth-digest: $(SYNTH_DIGEST_FILE) has MD5 $$digest, release 1.0's is $(RELEASE1_SYNTH_MD5)" >&2; exit 1; \
+	fi; \
+	echo "synth-digest: $(SYNTH_DIGEST_FILE) equals release 1.0's netlist (MD5 $$digest)"
+
+# A copy of the netlist with one cell renamed must fail the comparison.
+synth-digest-fault: synth
+	@mkdir -p build/synth_digest
+	@sed '0,/sg13g2_inv_1 /s//sg13g2_inv_2 /' build/dill_det/1_synth.v >build/synth_digest/changed.v
+	@if $(MAKE) --no-print-directory synth-digest SYNTH_DIGEST_FILE=build/synth_digest/changed.v 2>/dev/null; then \
+	  echo "synth-digest-fault: a changed netlist passed" >&2; exit 1; \
+	fi
+	@echo "synth-digest-fault: a changed netlist fails, as it must"
 
 include flow/picture.mk
 

@@ -16,7 +16,8 @@ export FLOW_SIGNOFF := $(firstword $(CONFIG))
 LIB      := flow/lib
 STAGE    := $(LIB)/stage.sh
 OPENROAD := openroad -exit -no_init
-RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN   ?= design.json
+RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 SDC      ?= $(wildcard constraints/*.sdc)
 # A block's settings files: the derivative's setup and floorplan read the
 # base's (flow/compact.mk).
@@ -37,7 +38,7 @@ ifeq ($(SYNTH_FROM),)
 synth:
 	@mkdir -p $(BUILD)/reports
 	@$(STAGE) synth $(BUILD)/1_synth.v \
-	  -- design.json $(RTL) $(BLOCK)/setup.tcl $(LIB)/synth.tcl $(LIB)/scan_map.v $(LIB)/abc.script \
+	  -- $(DESIGN) $(RTL) $(SETUP) $(LIB)/synth.tcl $(LIB)/scan_map.v $(LIB)/abc.script \
 	  -- yosys -c $(LIB)/synth.tcl
 else
 synth:

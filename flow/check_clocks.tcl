@@ -4,7 +4,8 @@
 
 # CHECK_DESIGN names the database, CHECK_CORNER the corner (slow or fast),
 # and CHECK_SPEF, if set, its extracted parasitics; without it the wires
-# are estimated from placement.
+# are estimated from placement, or from the global route where
+# CHECK_PARASITICS is global_routing.
 
 source flow/lib/common.tcl
 
@@ -24,6 +25,8 @@ read_routed $design_file
 source $platform_dir/setRC.tcl
 if {[info exists ::env(CHECK_SPEF)]} {
   read_spef $::env(CHECK_SPEF)
+} elseif {[info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) eq "global_routing"} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
@@ -91,7 +94,19 @@ puts "clock nets: $clock_nets, largest fanout $widest"
 # ----------------------------------------------------------------------------
 
 # The advance is held to the block's window at each corner that
-# advance_windows names (flow/BLOCK/setup.tcl gives their derivation).
+# advance_windows names, or to the macro's own window where sram_windows
+# gives one (flow/BLOCK/setup.tcl gives their derivation).
+proc advance_window {inst corner} {
+  global advance_windows sram_windows
+  if {[info exists sram_windows] && [dict exists $sram_windows $inst $corner]} {
+    return [dict get $sram_windows $inst $corner]
+  }
+  if {[dict exists $advance_windows $corner]} {
+    return [dict get $advance_windows $corner]
+  }
+  return {}
+}
+
 set advances {}
 foreach inst [macro_insts] {
   foreach iterm [$inst getITerms] {
@@ -108,8 +123,9 @@ foreach inst [macro_insts] {
     lappend advances $advance
     puts [format "sram  %-44s %s latency %.3f ns, advance %.3f ns" \
       [get_full_name $pin] $corner $latency $advance]
-    if {[dict exists $advance_windows $corner]} {
-      lassign [dict get $advance_windows $corner] low high
+    set window [advance_window [$inst getName] $corner]
+    if {[llength $window]} {
+      lassign $window low high
       if {$advance < $low || $advance > $high} {
         fail [format "%s advance %.3f ns outside %.2f to %.2f ns" [get_full_name $pin] $advance $low $high]
       }
@@ -146,6 +162,36 @@ if {![llength $paths]} {
   if {$slack < 0.0} {
     fail [format "SRAM input hold slack %.3f ns at %s" $slack $corner]
   }
+}
+
+# ----------------------------------------------------------------------------
+# SRAM paths per macro
+# ----------------------------------------------------------------------------
+
+# Worst slack into each macro's inputs (setup and hold) and from its clock
+# pins (read), from which its advance window is derived.
+proc worst_slack {delay args} {
+  set paths [find_timing_paths -path_delay $delay {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return "none"
+  }
+  return [format %.3f [get_property [lindex $paths 0] slack]]
+}
+
+foreach inst [macro_insts] {
+  set name [$inst getName]
+  set inputs {}
+  set clocks {}
+  foreach iterm [$inst getITerms] {
+    set terminal [[$iterm getMTerm] getName]
+    if {$terminal in {A_CLK B_CLK}} {
+      lappend clocks [get_pins $name/$terminal]
+    } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [get_pins $name/$terminal]
+    }
+  }
+  puts [format "sram  paths %-36s %s input setup %s ns, input hold %s ns, read setup %s ns" $name $corner \
+    [worst_slack max -to $inputs] [worst_slack min -to $inputs] [worst_slack max -from $clocks]]
 }
 
 if {$failures} {

@@ -1,9 +1,9 @@
 # ============================================================================
 # handoff.mk : hand-off views of the revisions and the derivative
 # ============================================================================
-# Run from the project root: make handoff [REVISION=base|eco|compact]
+# Run from the project root: make handoff [REVISION=base|eco|compact|fast]
 
-REVISION        ?= base eco compact
+REVISION        ?= base eco compact fast
 HANDOFF_OUT     ?= build/handoff
 HANDOFF_WORK    ?= build/handoff_work
 HANDOFF_THREADS ?= 4
@@ -35,7 +35,13 @@ HANDOFF_COMPACT_SIGNOFF ?= signoff/dill_det_compact.toml
 HANDOFF_COMPACT_VARS    ?= final=$(HANDOFF_COMPACT_FINAL)
 HANDOFF_COMPACT_SPEF    ?=
 
-.PHONY: handoff handoff-base handoff-eco handoff-compact handoff-check handoff-check-fault
+HANDOFF_FAST_DIR     ?= build/dill_det_fast
+HANDOFF_FAST_FINAL   ?= 8_final
+HANDOFF_FAST_SIGNOFF ?= signoff/dill_det_fast.toml
+HANDOFF_FAST_VARS    ?= final=$(HANDOFF_FAST_FINAL)
+HANDOFF_FAST_SPEF    ?=
+
+.PHONY: handoff handoff-base handoff-eco handoff-compact handoff-fast handoff-check handoff-check-fault
 
 handoff: $(addprefix handoff-,$(REVISION))
 
@@ -59,6 +65,14 @@ handoff-compact:
 	@flow/lib/handoff_views.sh compact $(HANDOFF_COMPACT_DIR)/$(HANDOFF_COMPACT_FINAL).odb $(HANDOFF_COMPACT_SIGNOFF) \
 	  "$(HANDOFF_COMPACT_VARS)" "$(HANDOFF_COMPACT_SPEF)" $(HANDOFF_OUT)/compact $(HANDOFF_WORK)/compact
 	@tests/handoff/check_ports.py $(HANDOFF_OUT)/compact
+
+handoff-fast:
+	@if [ ! -e $(HANDOFF_FAST_DIR)/$(HANDOFF_FAST_FINAL).odb ]; then \
+	  echo "handoff-fast: no database $(HANDOFF_FAST_DIR)/$(HANDOFF_FAST_FINAL).odb; run make fast-final first" >&2; exit 1; \
+	fi
+	@flow/lib/handoff_views.sh fast $(HANDOFF_FAST_DIR)/$(HANDOFF_FAST_FINAL).odb $(HANDOFF_FAST_SIGNOFF) \
+	  "$(HANDOFF_FAST_VARS)" "$(HANDOFF_FAST_SPEF)" $(HANDOFF_OUT)/fast $(HANDOFF_WORK)/fast
+	@tests/handoff/check_ports.py $(HANDOFF_OUT)/fast
 
 # ----------------------------------------------------------------------------
 # Port check of views already written, and its run that must fail

@@ -3,7 +3,8 @@
 # ============================================================================
 
 yosys -import
-source flow/dill_det/setup.tcl
+set block_dir [expr {[info exists ::env(FLOW_BLOCK)] ? $::env(FLOW_BLOCK) : "flow/dill_det"}]
+source $block_dir/setup.tcl
 
 set netlist     $build_dir/1_synth.v
 set report_dir  $build_dir/reports
