@@ -90,6 +90,18 @@ buffers held per block (run folder ``build/tb_work/ports``).
    mutants, control logic      18 of 20            14 of 20
    ==========================  ==================  ==========
 
+The verdict on mutant 5 varies between runs of the same RTL and
+testbench. Sign-off counts a mutant whose proof is still undecided after
+about a minute as a survivor. Two runs of the mutant check alone on the
+base configuration, one on a lightly loaded machine (load average 1.2 to
+1.6 on 15 cores) and one under load (rising to 16.7, beside two layout
+runs), gave the same verdict on every draw: mutant 5 undecided and
+counted as a survivor, 28 of 30 (``mutants/mutants.csv`` of both runs
+equal). The base's run of record 26 proved mutant 5 equivalent and drew
+a replacement, which gave 29 of 30, and the ECO revision's run of the
+same record gave 28 of 30 with mutant 5 a survivor. Load did not decide
+the verdict in these runs. The lower figure, 28 of 30, is the one quoted.
+
 The uncovered points are the metric unit's second write-queue entry
 (``metric_unit.sv``, the skid path, reachable only when the head write
 waits longer than the gap to the next word, which no run produced), the

@@ -20,7 +20,7 @@ UNIT_LEFS     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 unit-picture: $(UNIT_PICTURE)
 
 # The picture reads the database only, so it never starts a flow stage.
-$(UNIT_PICTURE): $(UNIT_DATABASE) flow/lib/unit_picture.py flow/lib/write_def.tcl
+$(UNIT_PICTURE): $(UNIT_DATABASE) flow/lib/unit_picture.py flow/lib/picture_frame.py flow/lib/write_def.tcl
 	@mkdir -p $(dir $@)
 	@DEF_FROM=$(UNIT_DATABASE) DEF_TO=$(UNIT_DEF) openroad -exit -no_init flow/lib/write_def.tcl >$(UNIT_DEF).log 2>&1 \
 	  || { tail -n 20 $(UNIT_DEF).log; exit 1; }

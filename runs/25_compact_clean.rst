@@ -120,8 +120,20 @@ the row cut removed the NW.b1 item, and the run failed only because the
 pending row still stood and because one recorded figure came from record
 24's database. That database counted 48,332 timed endpoints and 138
 excepted ones; this one counts 48,331 and 136, as the base does. The
-difference was not traced further. The other 14 figures lay within the
-record check's 2% of record 24's.
+other 14 figures lay within the record check's 2% of record 24's.
+
+The two endpoints were traced later from the two runs' functional
+reports at slow (``timing/func/slow_1p08V_125C/audit.tsv``): every
+exception covers the same endpoints in both except the reset ports'
+bound and its hold false path (``constraints/dill_det_func.sdc``), which
+cover 9 endpoints in record 24 and 8 here. The endpoints reached from
+``rst_n`` and ``sample_rst_n`` were then listed on both routed databases
+with the derivative's SDC. Record 24's database had an antenna diode,
+``ANTENNA_73``, on the ``sample_rst_n`` net, whose input pin is a timing
+endpoint that both exceptions cover. Antenna repair on this run's
+database, whose rows differ by the 2.40 um cut, placed no diode on that
+net. The one pin counted under two exceptions makes the difference of
+two, and the timed endpoints differ by the same pin.
 
 Two steps followed, each in the same clone:
 

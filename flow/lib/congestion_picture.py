@@ -13,6 +13,8 @@ import numpy as np
 import klayout.db as db
 import klayout.lay as lay
 
+from picture_frame import draw_text, frame_layout
+
 # ----------------------------------------------------------------------------
 # Buckets
 # ----------------------------------------------------------------------------
@@ -243,12 +245,6 @@ def write_table(path, source, record, results, ratio, buckets, report_boxes, rep
 # Picture
 # ----------------------------------------------------------------------------
 
-def draw_text(shapes, text, x, y, size, dbu):
-    glyphs = db.TextGenerator.default_generator().text(text.upper(), dbu, size)
-    box = glyphs.bbox()
-    shapes.insert(glyphs.moved(db.Vector(x - box.left, y - box.bottom)))
-
-
 def write_picture(path, title, record, buckets, report_boxes):
     units = record["units"]
     dbu = 1.0 / units
@@ -259,17 +255,8 @@ def write_picture(path, title, record, buckets, report_boxes):
     x_edges = record["x_edges"]
     y_edges = record["y_edges"]
 
-    die_width = die[2] - die[0]
-    margin = die_width // 40
-    pixel = (die_width + 2 * margin) / WIDTH_PIXELS
-    text_size = 15 * pixel * dbu
-    row = int(26 * pixel)
-    column = (die_width + 2 * margin) // 3
     legend_rows = 3
-    legend_top = die[1] - margin
-    legend_bottom = legend_top - legend_rows * row - margin // 2
-    title_bottom = die[3] + margin // 2
-    frame = db.Box(die[0] - margin, legend_bottom, die[2] + margin, title_bottom + int(2 * row))
+    picture = frame_layout(die, WIDTH_PIXELS, legend_rows, dbu)
 
     # Gcells by bucket
     layers = {}
@@ -292,19 +279,19 @@ def write_picture(path, title, record, buckets, report_boxes):
     # A report box is one gcell, a few pixels wide, so it is drawn as a
     # frame some pixels outside the gcell, which stays in view.
     for box in report_boxes:
-        top.shapes(overflow).insert(db.DBox(*box).to_itype(dbu).enlarged(int(5 * pixel)))
-    draw_text(top.shapes(text), title, die[0], title_bottom, text_size * 1.2, dbu)
+        top.shapes(overflow).insert(db.DBox(*box).to_itype(dbu).enlarged(int(5 * picture.pixel)))
+    draw_text(top.shapes(text), title, die[0], picture.title_bottom, picture.text_size * 1.2, dbu)
 
     # Legend
     entries = [(layers[number], label) for number, (label, _) in enumerate(BUCKETS) if number]
     entries += [(outline, "SRAM macro"), (overflow, "overflow in report")]
-    swatch = int(18 * pixel)
+    swatch = int(18 * picture.pixel)
     for number, (layer, legend) in enumerate(entries):
-        x = die[0] - margin // 2 + (number // legend_rows) * column
-        y = legend_top - (number % legend_rows + 1) * row
+        x = die[0] - picture.margin // 2 + (number // legend_rows) * picture.column
+        y = picture.legend_top - (number % legend_rows + 1) * picture.row
         top.shapes(layer).insert(db.Box(x, y, x + 2 * swatch, y + swatch))
-        draw_text(top.shapes(text), legend, x + 2 * swatch + swatch // 2, y + (swatch - int(text_size / dbu)) // 2,
-                  text_size, dbu)
+        draw_text(top.shapes(text), legend, x + 2 * swatch + swatch // 2, y + (swatch - int(picture.text_size / dbu)) // 2,
+                  picture.text_size, dbu)
 
     # Rendering
     view = lay.LayoutView()
@@ -325,8 +312,8 @@ def write_picture(path, title, record, buckets, report_boxes):
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
 
-    height_pixels = int(round(frame.height() / pixel))
-    view.save_image_with_options(path, WIDTH_PIXELS, height_pixels, 0, 1, 0, frame.to_dtype(dbu), False)
+    height_pixels = int(round(picture.frame.height() / picture.pixel))
+    view.save_image_with_options(path, WIDTH_PIXELS, height_pixels, 0, 1, 0, picture.frame.to_dtype(dbu), False)
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
         fail("no picture written to %s" % path)
 

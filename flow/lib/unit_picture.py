@@ -11,6 +11,8 @@ import re
 import klayout.db as db
 import klayout.lay as lay
 
+from picture_frame import draw_text, frame_layout
+
 # ----------------------------------------------------------------------------
 # Units
 # ----------------------------------------------------------------------------
@@ -270,32 +272,14 @@ def write_table(path, source, units, die, cells, unit_labels, named, macros):
 # Picture
 # ----------------------------------------------------------------------------
 
-def draw_text(shapes, text, x, y, size, dbu, align="left"):
-    glyphs = db.TextGenerator.default_generator().text(text.upper(), dbu, size)
-    box = glyphs.bbox()
-    if align == "center":
-        x -= box.width() / 2
-        y -= box.height() / 2
-    shapes.insert(glyphs.moved(db.Vector(x - box.left, y - box.bottom)))
-
-
 def write_picture(path, title, units, die, cells, unit_labels, macros, groups, width_pixels):
     dbu = 1.0 / units
     layout = db.Layout()
     layout.dbu = dbu
     top = layout.create_cell("UNITS")
 
-    die_width = die[2] - die[0]
-    margin = die_width // 40
-    pixel = (die_width + 2 * margin) / width_pixels
-    text_size = 15 * pixel * dbu
-    row = int(26 * pixel)
-    column = (die_width + 2 * margin) // 3
     legend_rows = 4
-    legend_top = die[1] - margin
-    legend_bottom = legend_top - legend_rows * row - margin // 2
-    title_bottom = die[3] + margin // 2
-    frame = db.Box(die[0] - margin, legend_bottom, die[2] + margin, title_bottom + int(2 * row))
+    picture = frame_layout(die, width_pixels, legend_rows, dbu)
 
     # Cells by unit
     layers = {}
@@ -310,33 +294,33 @@ def write_picture(path, title, units, die, cells, unit_labels, macros, groups, w
     for name, master, x, y, width, height, orient in macros:
         box = db.Box(x, y, x + int(round(width * units)), y + int(round(height * units)))
         top.shapes(outline).insert(box)
-        draw_text(top.shapes(text), macro_label(name), box.center().x, box.center().y, text_size, dbu, "center")
+        draw_text(top.shapes(text), macro_label(name), box.center().x, box.center().y, picture.text_size, dbu, "center")
     top.shapes(outline).insert(db.Box(*die))
-    draw_text(top.shapes(text), title, die[0], title_bottom, text_size * 1.2, dbu)
+    draw_text(top.shapes(text), title, die[0], picture.title_bottom, picture.text_size * 1.2, dbu)
 
     # North arrow
-    arrow_x = die[2] - int(2 * row)
-    arrow = db.Polygon([db.Point(arrow_x + row // 2 - row // 12, title_bottom),
-                        db.Point(arrow_x + row // 2 + row // 12, title_bottom),
-                        db.Point(arrow_x + row // 2 + row // 12, title_bottom + row),
-                        db.Point(arrow_x + row, title_bottom + row),
-                        db.Point(arrow_x + row // 2, title_bottom + int(1.8 * row)),
-                        db.Point(arrow_x, title_bottom + row),
-                        db.Point(arrow_x + row // 2 - row // 12, title_bottom + row)])
+    arrow_x = die[2] - int(2 * picture.row)
+    arrow = db.Polygon([db.Point(arrow_x + picture.row // 2 - picture.row // 12, picture.title_bottom),
+                        db.Point(arrow_x + picture.row // 2 + picture.row // 12, picture.title_bottom),
+                        db.Point(arrow_x + picture.row // 2 + picture.row // 12, picture.title_bottom + picture.row),
+                        db.Point(arrow_x + picture.row, picture.title_bottom + picture.row),
+                        db.Point(arrow_x + picture.row // 2, picture.title_bottom + int(1.8 * picture.row)),
+                        db.Point(arrow_x, picture.title_bottom + picture.row),
+                        db.Point(arrow_x + picture.row // 2 - picture.row // 12, picture.title_bottom + picture.row)])
     top.shapes(text).insert(arrow)
-    draw_text(top.shapes(text), "N", arrow_x + int(1.3 * row), title_bottom + row // 3, text_size, dbu)
+    draw_text(top.shapes(text), "N", arrow_x + int(1.3 * picture.row), picture.title_bottom + picture.row // 3, picture.text_size, dbu)
 
     # Legend
     entries = [(unit, "%s  %d" % (legend, len(groups.get(unit, [])))) for unit, legend, _ in UNITS]
     entries.append((None, "SRAM macro"))
-    swatch = int(18 * pixel)
+    swatch = int(18 * picture.pixel)
     for number, (unit, legend) in enumerate(entries):
-        x = die[0] - margin // 2 + (number // legend_rows) * column
-        y = legend_top - (number % legend_rows + 1) * row
+        x = die[0] - picture.margin // 2 + (number // legend_rows) * picture.column
+        y = picture.legend_top - (number % legend_rows + 1) * picture.row
         box = db.Box(x, y, x + 2 * swatch, y + swatch)
         top.shapes(layers[unit] if unit else outline).insert(box)
-        draw_text(top.shapes(text), legend, x + 2 * swatch + swatch // 2, y + (swatch - int(text_size / dbu)) // 2,
-                  text_size, dbu)
+        draw_text(top.shapes(text), legend, x + 2 * swatch + swatch // 2, y + (swatch - int(picture.text_size / dbu)) // 2,
+                  picture.text_size, dbu)
 
     # Rendering
     view = lay.LayoutView()
@@ -363,8 +347,8 @@ def write_picture(path, title, units, die, cells, unit_labels, macros, groups, w
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
 
-    height_pixels = int(round(frame.height() / pixel))
-    view.save_image_with_options(path, width_pixels, height_pixels, 0, 1, 0, frame.to_dtype(dbu), False)
+    height_pixels = int(round(picture.frame.height() / picture.pixel))
+    view.save_image_with_options(path, width_pixels, height_pixels, 0, 1, 0, picture.frame.to_dtype(dbu), False)
 
 
 # ----------------------------------------------------------------------------

@@ -71,7 +71,7 @@ at the slow, typical and fast corners, on sign-off's extraction.
 | longest pass (`bench_pass_cycles`)       | at most 640 cycles        | 624                      | 624 (same RTL)           | 624                      |
 | throughput at P = 8                      | at least 40 Mb/s          | 40.52                    | 40.52 (same RTL)         | 40.52                    |
 | line and branch coverage                 | 90% each                  | 99.8%, 99.3%             | same RTL                 | 99.8%, 99.3%             |
-| mutants, all and control logic           | 26 of 30, 14 of 20        | 28 of 30, 18 of 20       | same RTL                 | 29 of 30 (1 proved equivalent), 18 of 20 |
+| mutants, all and control logic           | 26 of 30, 14 of 20        | 28 of 30, 18 of 20       | same RTL                 | 28 of 30 (29 where mutant 5 is proved equivalent), 18 of 20 |
 | setup slack, slow                        | at least 0                | +0.051 ns                | +0.058 ns                | +0.322 ns                |
 | hold slack, worst corner                 | at least 0 with 0.04 / 0.06 ns | +0.040 ns (fast)    | +0.021 ns (fast)         | +0.038 ns (fast, 0.06 ns) |
 | transition on core nets, slow            | 1.2 / 0.9 ns              | 1.110 ns, 1 pin over 0.9 | 0.841 ns, no pin over 0.9 | 0.893 ns, no pin over 0.9 (0.9 ns limit) |
@@ -203,10 +203,14 @@ date, not in one uninterrupted run; the two parts ran side by side, and
 seven hours) has not run at release 1.1; the base's sign-off run and the
 derivative's first one found no lock folder beside the clone, so the
 lock was compared afterwards in runs of its own, which passed; the mutant
-figure differs between runs on the same RTL and the derivative's
-excepted endpoints differ from record 24's by two, neither traced; and
-the layout and congestion picture scripts share about 14 drawing lines
-that the duplicates tool lists.
+figure differs between runs on the same RTL, since sign-off proved
+mutant 5 equivalent in some runs and left it undecided in others, with
+load not deciding it (verification notes, section 3), so 28 of 30 is
+quoted; and the layout and congestion picture scripts share about 14
+drawing lines that the duplicates tool lists. The derivative's excepted
+endpoints differ from record 24's by two because record 24's database had
+an antenna diode on the `sample_rst_n` net, whose pin both reset
+exceptions cover (record 25).
 
 The block holds about 2.4 times the planned 32,000 cells; the
 specification's size section gives the units and an estimate for the
