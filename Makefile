@@ -129,12 +129,14 @@ signoff-compact: compact-final
 	$(MAKE) --no-print-directory -k handoff handoff-check handoff-check-fault REVISION=compact || status=1; \
 	exit $$status
 
-# Everything, one part after the other: about seven and a half hours on
-# this machine's 15 cores. Each part also runs alone from a clean checkout.
+# Everything, one part after the other: about ten hours on this machine's
+# 15 cores, from the parts' own times. Each part also runs alone from a
+# clean checkout.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-release1 || status=1; \
 	$(MAKE) --no-print-directory signoff-compact || status=1; \
+	$(MAKE) --no-print-directory signoff-fast || status=1; \
 	exit $$status
 
 # Release 1.0's configurations with the release bars (nothing may be
@@ -264,7 +266,7 @@ FAST_STAGES  := synth floorplan gplace place cts grt route repair loop final gds
 
 .PHONY: $(addprefix fast-,$(FAST_STAGES)) fast-test fast-signoff-early fast-check-clocks-fault fast-check-clocks \
         fast-scan-shift fast-scan-shift-fault fast-reset-x-netlist fast-hold-share fast-hold-share-fault fast-own-checks \
-        synth-digest synth-digest-fault fast-rtl-proofs fast-rtl-proofs-fault
+        synth-digest synth-digest-fault fast-rtl-proofs fast-rtl-proofs-fault signoff-fast release-fast
 
 $(addprefix fast-,$(FAST_STAGES)):
 	@$(FAST) $(@:fast-%=%)
@@ -275,6 +277,19 @@ fast-test:
 
 fast-signoff-early: fast-place
 	$(FAST_SIGNOFF) --early $(FAST_BUILD)/4_place.odb
+
+# The grade to GDS, its sign-off run, its own checks and its hand-off
+# views, all of which run even when one fails
+signoff-fast: fast-final
+	@status=0; \
+	$(FAST_SIGNOFF) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k fast-own-checks fast-rtl-proofs fast-rtl-proofs-fault || status=1; \
+	$(MAKE) --no-print-directory -k handoff handoff-check handoff-check-fault REVISION=fast || status=1; \
+	exit $$status
+
+# The grade's configuration with the release bars
+release-fast:
+	$(FAST_SIGNOFF) --release -j $(SIGNOFF_JOBS) --out build/release/dill_det_fast
 
 $(eval $(call production_checks,fast,$(FAST_BUILD),flow/dill_det_fast))
 

@@ -258,6 +258,44 @@ foreach name $west_pins {
 note "[llength $north_order] north pins and [llength $west_pins] west pins checked"
 
 # ----------------------------------------------------------------------------
+# Production footprint
+# ----------------------------------------------------------------------------
+
+# A block that drops into the production revision's place (the speed
+# grade) carries that revision's die and pin shapes as a table from
+# flow/lib/pin_table.tcl, and must match it shape for shape.
+set footprint_file $block_dir/production_pins.tsv
+if {[file exists $footprint_file]} {
+  set channel [open $footprint_file]
+  set wanted [lsearch -all -inline -not -glob [split [string trim [read $channel]] \n] {#*}]
+  close $channel
+  set found [list [format "die\t-\t-\t%.3f\t%.3f\t%.3f\t%.3f" \
+    [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]]
+  foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[block] getBTerms]] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend found [format "pin\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" [$bterm getName] [[$box getTechLayer] getName] \
+          [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+      }
+    }
+  }
+  set differing 0
+  foreach row [lsort $wanted] other [lsort $found] {
+    if {$row ne $other} {
+      incr differing
+      if {$differing <= 5} {
+        fail "footprint: [string map {\t { }} $other] where the production revision has [string map {\t { }} $row]"
+      }
+    }
+  }
+  if {$differing} {
+    fail "footprint: $differing of [llength $wanted] die and pin rows differ from $footprint_file"
+  } else {
+    note "die and [expr {[llength $wanted] - 1}] pin shapes equal the production revision's"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
 
