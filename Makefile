@@ -266,7 +266,7 @@ FAST_STAGES  := synth floorplan gplace place cts grt route repair loop final gds
 
 .PHONY: $(addprefix fast-,$(FAST_STAGES)) fast-test fast-signoff-early fast-check-clocks-fault fast-check-clocks \
         fast-scan-shift fast-scan-shift-fault fast-reset-x-netlist fast-hold-share fast-hold-share-fault fast-own-checks \
-        synth-digest synth-digest-fault fast-rtl-proofs fast-rtl-proofs-fault signoff-fast release-fast
+        synth-digest synth-digest-fault signoff-fast release-fast
 
 $(addprefix fast-,$(FAST_STAGES)):
 	@$(FAST) $(@:fast-%=%)
@@ -283,7 +283,7 @@ fast-signoff-early: fast-place
 signoff-fast: fast-final
 	@status=0; \
 	$(FAST_SIGNOFF) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory -k fast-own-checks fast-rtl-proofs fast-rtl-proofs-fault || status=1; \
+	$(MAKE) --no-print-directory -k fast-own-checks || status=1; \
 	$(MAKE) --no-print-directory -k handoff handoff-check handoff-check-fault REVISION=fast || status=1; \
 	exit $$status
 
@@ -292,25 +292,6 @@ release-fast:
 	$(FAST_SIGNOFF) --release -j $(SIGNOFF_JOBS) --out build/release/dill_det_fast
 
 $(eval $(call production_checks,fast,$(FAST_BUILD),flow/dill_det_fast))
-
-# The grade's changed modules against the released ones: the ACS units
-# combinationally and the recursions register by register, the metric port
-# and stream buffers cycle by cycle at their ports
-fast-rtl-proofs:
-	@tests/acs_equiv/run.sh
-	@tests/metric_port_equiv/run.sh
-
-# Each proof's broken copies must be caught. Exit 2 is a proof that could
-# not run, which does not count as the expected failure.
-fast-rtl-proofs-fault:
-	@for proof in acs_equiv metric_port_equiv; do \
-	  status=0; tests/$$proof/run.sh --fault >build/$$proof.fault.log 2>&1 || status=$$?; \
-	  if [ $$status -ne 1 ]; then \
-	    tail -n 20 build/$$proof.fault.log; \
-	    echo "fast-rtl-proofs-fault: $$proof did not fail on its broken copies (status $$status)" >&2; exit 1; \
-	  fi; \
-	  echo "fast-rtl-proofs-fault: $$proof fails on its broken copies, as it must"; \
-	done
 
 # Release 1.0's synthesized netlist, which the grade's design file and
 # synthesis setting must leave as it was

@@ -122,3 +122,48 @@ the run or test that covers it.
          first draft placed release 1.0's shared
          units wrongly.
    ====  ==========================================  ========  ==========================================  =====================================
+
+4. Speed grade
+==============
+
+The grade's part of the plan, section 9 of the specification, was read
+against release 1.0's and 1.1's records before its design work. No
+requirement was eased. Each row below gives the failing case, its
+severity, the fix that the specification carries and the run or test that
+covers it.
+
+.. table:: Speed grade
+
+   ====  ==========================================  ========  ==========================================  =====================================
+   Item  Failing case                                Severity  Fix                                         Covered by
+   ====  ==========================================  ========  ==========================================  =====================================
+   F1    The loop budget came from the derivative's  serious   Each loop's slack judged at placement,      loop slack per loop at placement,
+         records. Release 1.0's worst loop held                global route and sign-off. Repair at        global route and on sign-off's
+         +0.798 ns at 8.695 ns, -0.205 ns at                   7.692 ns closes them on release 1.0's RTL   extraction (records 27, 28); the
+         7.692 ns, and an earlier build -0.567 ns.             (+0.375 to +0.503 ns). An exact shortening  locked testbench at 7.692 ns
+         Modular metrics drop the saturation that              with normalization and saturation kept in
+         the model applies, so the extrinsics                  the loop was built and proved but is not
+         would differ.                                         needed. Modular metrics ruled out.
+   F2    The shared crossing file bounds the Gray    serious   The grade's own crossing file, both         sign-off's crossings and constrained
+         pointers at 8.0 ns, longer than the                   pointer bounds at 7.0 ns and the FIFO       checks on the grade; ``test=fifo``
+         7.692 ns period, so a pointer could be                words at 7.692 ns; the shared file          (record 29)
+         captured mixing two updates.                          unchanged.
+   F3    A retiming that adds a stage makes the      serious   No register is added in series. The one     the locked testbench's workload and
+         W = 96 pass 625 cycles, and the bench                 RTL change, the FIFO's read pointer         window runs at 7.692 ns:
+         fails although the output is bit-exact.               register, changes no port's cycle timing.   ``pass_cycles`` 624
+   F4    The advance window's ends were misplaced:   serious   Each macro's window from its own input      own clock check with per-macro
+         a low end set at slow gives -0.041 ns of              hold (fast) and read and input setup        windows at both corners and its fault
+         hold at fast on engine 0's ``alpha_ram``,             (slow) at 7.692 ns (section 9.5).           run; SRAM input slack in sign-off's
+         and the high end is SRAM input setup at                                                           reports (record 27)
+         slow, 0.241 ns at 7.692 ns.
+   F5    A define in the released RTL changes the    minor     The changed module in ``rtl/fast/``, named  ``make synth-digest`` in CI (release
+         sources of releases 1.0 and 1.1, and                  only in ``design_fast.json`` and read by    1.0's netlist MD5) and its fault run;
+         synthesis would merge duplicated control              the grade's synthesis setting. The grade    the clean rebuild of releases 1.0 and
+         registers back.                                       duplicates no register.                     1.1
+   ====  ==========================================  ========  ==========================================  =====================================
+
+The grade's first bench run found one more case, outside the review: the
+FIFO run fails at 7.692 ns on release 1.0's RTL, because the shortest
+core clock stop that overflows the FIFO varies by two words with the
+restart phase. The grade's FIFO crosses its read pointer one core cycle
+later (section 9.2, record 29).

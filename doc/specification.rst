@@ -739,3 +739,183 @@ moves its new cells out of the loop boxes, the boxes of the cells on each
 recursion's paths into its state register widened by 5 um, as the ECO
 revision does. Each of these repairs reports every loop's setup slack
 before and after.
+
+9. 130 MHz speed grade
+======================
+
+``dill_det_fast`` is the same detector with its core clock at 130 MHz
+(7.692 ns), so that nine passes carry the full 40 Mb/s of the 80 MHz front
+end. It is a drop-in for the production revision: the same die of
+3,057.60 x 1,912.68 um, the same pins in the same order, the same supply
+pins and layers. It is built to the production targets, 0.06 ns of hold
+uncertainty at slow and fast and 0.9 ns of transition on every core net at
+slow, in its own flow with no separate ECO revision. The sample clock
+stays at 80 MHz with its 5.6 ns input budget, the decoder exchange keeps
+3.5 ns each way, scan shift runs at 25 MHz, and every other target of this
+specification holds unchanged.
+
+9.1 Throughput
+--------------
+
+At 40 Mb/s a codeword arrives every 51.2 us, which is 6,656 cycles of
+``clk`` at 130 MHz. At P = 9 a pass must start every 739.6 cycles on
+average, so one codeword's loop may take 1,479 cycles against the 1,446
+cycles of section 4. The testbench states its throughput at 115 MHz and
+eight passes. At nine passes and 130 MHz the same pass interval carries
+that figure times 130/115 times 8/9: the bench's 40.52 Mb/s gives
+40.72 Mb/s.
+
+9.2 What stays and what changes
+-------------------------------
+
+The table below compares the grade with release 1.0's production (ECO)
+revision.
+
+.. table:: Speed grade against release 1.0
+
+   ==================================  ===============================  ===============================
+   Item                                Release 1.0                      Speed grade
+   ==================================  ===============================  ===============================
+   core clock                          8.695 ns                         7.692 ns
+   function, ports, cycle timing       testbench, interface document    the same
+   die, pins, supplies, layers         section 5                        the same
+   sample clock, port budgets          section 1, integration notes     the same
+   hold uncertainty, transition        0.06 ns, 0.9 ns (ECO)            0.06 ns, 0.9 ns
+   crossing bounds                     pointers 8.0 ns, words 8.695 ns  pointers 7.0 ns, words 7.692 ns
+   SRAM advance window                 one window, section 6            per macro, section 9.5
+   RTL                                 ``rtl/``                         ``rtl/`` with
+                                                                        ``rtl/fast/sample_fifo.sv`` in
+                                                                        its place
+   design file                         ``design.json``                  ``design_fast.json``
+   SDC                                 ``constraints/``                 ``constraints/fast/``
+   flow settings                       ``flow/dill_det/``               ``flow/dill_det_fast/``
+   sign-off configuration              ``dill_det``, ``dill_det_eco``   ``dill_det_fast``
+   ==================================  ===============================  ===============================
+
+The grade changes one module. Changed modules keep their names and ports
+and live in ``rtl/fast/``, named only in ``design_fast.json``. The grade's
+synthesis reads that file through its own settings, so release 1.0's
+netlist keeps its digest. The grade's synthesis uses release 1.0's
+recipe unchanged: its ABC script maps for delay and takes no delay target,
+so the period does not change the mapping, and repair after placement
+sizes the cells for 7.692 ns.
+
+The sample FIFO of the grade passes its read pointer to the sample side
+through one more core register. With a direct copy, the shortest core
+clock stop that overflows the FIFO varies by two words with the phase of
+the restart at 7.692 ns, against one word at 8.695 ns: the write side sees
+a freed entry up to one sample edge earlier when the core's second edge
+after a restart falls before the next sample edge. The testbench's FIFO
+run then overflows on about one restart in ten (record 29). The added
+register holds the variation to one word. It changes no port's cycle
+timing, since the read side, its data and its flags are unchanged, and
+the Gray pointer still changes one bit at a time.
+
+9.3 Timing budget
+-----------------
+
+The table below gives, for each path class, release 1.0's production
+layout judged at 7.692 ns with the grade's SDC (record 27) and the grade's
+first trial, release 1.0's netlist built by the grade's flow at 7.692 ns
+(record 28), both on sign-off's extraction at the slow corner.
+
+.. table:: Worst setup slack by path class at 7.692 ns (ns)
+
+   ===============================  ===============  ===============
+   Path class                       Release 1.0      Grade, trial 1
+   ===============================  ===============  ===============
+   ``metric_port`` into stream      -0.945           +0.306
+   buffers
+   backward recursion loops         -0.204           +0.454
+   forward recursion loops          +0.215           +0.375
+   training recursion loops         +0.385           +0.503
+   SRAM inputs                      +0.241           +0.260
+   SRAM read                        +1.217           +1.206
+   decoder input ports              -0.086           +0.758
+   output ports                     +1.738           +1.793
+   crossing bounds (7.0 ns)         +5.961           +5.934
+   ===============================  ===============  ===============
+
+Repair at the shorter period, on sign-off's extraction after routing,
+closes every class without a change to the RTL's timing. An exact
+shortening of the recursion loops and a metric port with per-stream
+return flags and kept per-lane select copies were built and proved
+equivalent to the released modules, and lifted setup slack after routing
+from -0.202 to +0.382 ns (record 28), but the grade does not need them
+and does not use them.
+
+Decoder ports leave 7.692 - 3.5 - 0.26 = 3.93 ns inside the block. The
+``llr_ram`` read of 6.6 to 6.9 ns (7.2 ns with the late derate) meets its
+capture register only with the SRAM advance. Scan shift at 40 ns has no
+path near its limit.
+
+9.4 Clock tree
+--------------
+
+Each clock keeps its own tree and leaf clusters of eight sinks at most.
+The SRAM clock pins stay on an early branch, the one planned skew of the
+design, at 1.10 ns at slow. On release 1.0's base the clk registers
+spread from 2.246 to 3.508 ns at slow (record 27). Of the 0.70 ns of
+skew against the worst path class, 0.51 ns is the imbalance between the
+gated branches, whose means span 2.33 to 3.22 ns, and the ungated
+registers at 2.91 ns, and the rest is the 5% derate on the tree that
+launch and capture do not share. None of it is deliberate.
+
+The grade builds its tree with release 1.0's settings. Its first trial
+spread the registers over 0.829 ns at slow on sign-off's extraction, with
+a mean insertion of 2.632 ns (record 28). Delaying the early gated
+branches to the ungated registers' mean narrowed the spread at global
+route, but gave no setup slack there and broke the clock fanout limit of
+eight, so the grade does not use it. The spread remains an open item.
+
+9.5 SRAM clock advance
+----------------------
+
+Each macro has its own advance window at each corner, on the extracted
+route with the grade's SDC. An advance larger by ``d`` clocks the macro
+earlier by ``d`` and costs its input setup slack about ``1.05 d``, the late
+derate on the diverging clock path. An advance smaller by ``d`` costs its
+input hold and read setup slack the same. The window's high end is where
+the worst input setup slack reaches zero, and its low end where the worst
+input hold or read setup slack does. The table below gives the windows
+from release 1.0's production layout (record 27), as
+``flow/lib/sram_windows.py`` derives them from the own clock check.
+
+.. table:: SRAM advance windows (ns)
+
+   ========================================  ============  ============
+   Macro                                     Slow          Fast
+   ========================================  ============  ============
+   ``u_engine0.u_alpha_ram``                 0.96 - 2.47   0.42 - 5.31
+   ``u_engine1.u_alpha_ram``                 0.66 - 2.50   0.30 - 5.30
+   ``u_engine2.u_alpha_ram``                 0.97 - 1.90   0.43 - 5.12
+   ``u_engine3.u_alpha_ram``                 0.31 - 1.38   0.18 - 4.98
+   ``u_engine0.u_metric_port.u_even``        0.27 - 3.50   0.13 - 5.70
+   ``u_engine0.u_metric_port.u_odd``         0.27 - 3.97   0.13 - 5.86
+   ``u_engine1.u_metric_port.u_even``        0.52 - 2.89   0.25 - 5.48
+   ``u_engine1.u_metric_port.u_odd``         0.49 - 3.52   0.24 - 5.64
+   ``u_engine2.u_metric_port.u_even``        0.29 - 3.22   0.16 - 5.62
+   ``u_engine2.u_metric_port.u_odd``         0.30 - 4.01   0.17 - 5.88
+   ``u_engine3.u_metric_port.u_even``        0.59 - 2.78   0.29 - 5.46
+   ``u_engine3.u_metric_port.u_odd``         0.63 - 2.84   0.29 - 5.41
+   ``u_llr_ram0``                            0.87 - 3.08   0.38 - 5.49
+   ``u_llr_ram1``                            0.36 - 2.84   0.18 - 5.36
+   ``u_llr_ram2``                            0.81 - 3.76   0.36 - 5.76
+   ``u_llr_ram3``                            0.25 - 3.43   0.14 - 5.54
+   ========================================  ============  ============
+
+Every window at slow holds 0.98 to 1.38 ns. The tree is built for 1.10 ns
+of advance at slow, and each SRAM is trimmed to 0.98 to 1.20 ns on
+estimated wires, since the extracted advance came out up to 0.15 ns above
+the estimate on release 1.0 (section 7.3). The windows rest on release
+1.0's path delays, and the own clock check also reports each macro's
+input setup, input hold and read slack on the grade's own layout.
+
+9.6 Power
+---------
+
+Release 1.0's production revision takes 104.74 mW in the testbench's
+workload (its sign-off). Dynamic power scales with the clock, which gives
+about 118 mW at 130 MHz before the cells that the shorter period adds to
+repair. The grid's static drop of 0.12% on release 1.0 leaves ample room
+under the 2% limit.

@@ -1,5 +1,5 @@
 Compact derivative from a clean checkout, with the row cut
-=========================================================
+==========================================================
 
 Record 24's sign-off run failed on 58 NW.b1 markers where a mirrored row
 met the back edge of engines 0 and 2's even ``cm_ram``. The derivative now

@@ -17,7 +17,11 @@ kit's deck (NW.b1) that the router does not see, and record 25 rebuilt it
 with rows cut further from the macros, from a clean checkout, and signed
 it off. Record 26 is release 1.0's part of the same clean ``make
 signoff``, which rebuilt both revisions of record 20 bit for bit; its row
-gives the base's figures.
+gives the base's figures. Records 27 to 29 hold the 130 MHz grade: record
+27 reads release 1.0's layout at 7.692 ns (its row gives that layout's
+worst slack on sign-off's extraction), record 28 the grade's first trials
+(its row gives trial 1, release 1.0's netlist, on sign-off's timing
+checks), and record 29 the testbench's FIFO run at 7.692 ns.
 
 =========================== =========== ========= ========= ========= ========== ===== =============
 Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   area (um2)
@@ -48,6 +52,9 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 `24_compact_closure`_       sign-off    +0.336    0         +0.045    0          0     1,570,996
 `25_compact_clean`_         sign-off    +0.322    0         +0.038    0          0     1,578,120
 `26_clean_split`_           sign-off    +0.051    0         +0.040    0          0     1,557,400
+`27_fast_budget`_           reading     -0.945    n/a       n/a       n/a        n/a   n/a
+`28_fast_trials`_           sign-off    +0.260    0         +0.041    0          n/a   n/a
+`29_fast_fifo`_             bench       n/a       n/a       n/a       n/a        n/a   n/a
 =========================== =========== ========= ========= ========= ========== ===== =============
 
 .. _01_first_place: 01_first_place.rst
@@ -76,3 +83,6 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 .. _24_compact_closure: 24_compact_closure.rst
 .. _25_compact_clean: 25_compact_clean.rst
 .. _26_clean_split: 26_clean_split.rst
+.. _27_fast_budget: 27_fast_budget.rst
+.. _28_fast_trials: 28_fast_trials.rst
+.. _29_fast_fifo: 29_fast_fifo.rst

@@ -56,6 +56,30 @@ extra DRC rules out, which the normal run above ran (record 25). Release
 
 ![routed dill_det_compact, record 25](runs/route_compact.png)
 
+## Release 1.2 (in progress, not signed off)
+
+Release 1.2 is to add the 130 MHz speed grade `dill_det_fast`: the same
+detector with its core clock at 7.692 ns, so that nine passes carry the
+full 40 Mb/s, in the production revision's die with the same pins, built
+to the production targets in its own flow (specification, section 9).
+It is not signed off yet, and `signoff/pending` lists what is open.
+
+- The grade's RTL is release 1.0's except the sample FIFO, which crosses
+  its read pointer one core cycle later, since the testbench's FIFO run
+  failed at 7.692 ns on release 1.0's RTL (record 29). The testbench
+  passes all twelve runs at 7.692 ns with it. The bench's throughput of
+  40.52 Mb/s at 115 MHz and eight passes is 40.72 Mb/s at 130 MHz and
+  nine passes.
+- Release 1.0's netlist built by the grade's flow at 7.692 ns passed
+  sign-off's slack, clock and electrical checks: setup +0.260 ns, hold
+  +0.041 ns at 0.06 ns, no core pin over 0.8 ns (record 28, trial 1).
+  An exact loop shortening and a faster metric port were built, proved
+  and measured (+0.382 ns after routing against -0.202 ns), and are not
+  used, since the flow closes without them (commit 4dd7537).
+- The grade keeps release 1.0's tree settings, with 0.829 ns of register
+  spread at slow. A balanced tree was tried and not used (record 28).
+- Release 1.0's netlist keeps its MD5 (`make synth-digest`, in CI).
+
 ## Targets and results
 
 Two revisions are delivered. The base revision serves the engineering
@@ -313,19 +337,27 @@ and GNU make, with the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make eco-checks`       | the ECO's own budget checks (instances touched, hold-buffer area, macros and grid unchanged), with `eco-checks-fault` |
 | `make signoff-release1` | release 1.0: both revisions to GDS, both sign-off runs, the own checks and the hand-off views (214 minutes from a clean checkout, beside the derivative's part, record 26) |
 | `make signoff-compact`  | the derivative to GDS, its sign-off run, its own checks and its hand-off views (178 minutes from a clean checkout, beside release 1.0's part, then 49 minutes for its second sign-off run after the data commit, record 25) |
-| `make signoff`          | both parts, one after the other (about seven hours, estimated from records 20 and 25); each part also runs alone from a clean checkout, which is how release 1.1 was built |
+| `make signoff-fast`     | the 130 MHz grade to GDS, its sign-off run, its own checks and its hand-off views |
+| `make signoff`          | the three parts, one after the other (about ten hours, estimated from the parts' runs); each part also runs alone from a clean checkout, which is how release 1.1 was built |
 | `make release`          | release 1.0's sign-off runs again with the release bars (`--release`), on the databases that `make signoff` built |
 | `make release-compact`  | the derivative's sign-off run with the release bars |
 | `make compact-final`    | the derivative: placement, tree, routing, two repair rounds, the final loop, fill and GDS in `build/dill_det_compact` |
 | `make compact-own-checks` | the derivative's own checks (floorplan, clocks and SRAM advance at both corners, scan shift, four-state netlist, hold-buffer share), each with a run that must fail |
 | `make compact-congestion` | congestion picture and table of the derivative's global route |
+| `make fast-test`        | the grade's bench, coverage and mutants on its own RTL (`design_fast.json`) |
+| `make fast-final`       | the grade: its own synthesis at 7.692 ns, placement, tree, routing, two repair rounds, the final loop, fill and GDS in `build/dill_det_fast` |
+| `make fast-own-checks`  | the grade's own checks, as the derivative's, with the floorplan check against the production revision's die and pins |
+| `make synth-digest`     | release 1.0's synthesized netlist MD5 unchanged, with `synth-digest-fault` |
 | `make unit-picture`     | the placement picture by unit                                          |
 
 `.ci/run` installs missing packages, then runs the test command, the flow
 through detailed placement with the goals and sign-off's early checks, the floorplan and
 clock checks' fault runs, the same for the derivative (placement, early
-sign-off, floorplan check and the two fault runs), the four-state reset check, the unit equivalence
-check and the clock-gate check, each with its fault run.
+sign-off, floorplan check and the two fault runs), release 1.0's
+netlist digest, the grade through detailed
+placement with its early sign-off, floorplan check and fault runs, the
+four-state reset check, the unit equivalence check and the clock-gate
+check, each with its fault run.
 
 Sign-off's rtl check pairs the registers that synthesis merged in four
 units only with the `[[retimed]]` table of the configurations (record 18).
