@@ -3,9 +3,9 @@
    specification.rst : dill_det detector specification
    ==========================================================================
 
-##############################
+###############################
 dill_det detector specification
-##############################
+###############################
 
 1. Design
 =========

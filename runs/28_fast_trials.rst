@@ -1,18 +1,24 @@
 Speed grade, first trials: clock tree, RTL and the flow at 7.692 ns
 ===================================================================
 
-Three trials of the grade ran in the production die with the grade's SDC
+Five trials of the grade ran in the production die with the grade's SDC
 and settings (``flow/dill_det_fast/``, 8 threads), each from synthesis:
 
-1. ``build/dill_det_fast``: release 1.0's RTL and netlist (the grade's
-   synthesis gave release 1.0's netlist, MD5 4fb086f0, since the ABC
-   script takes no delay target), the release tree settings with the
-   grade's SRAM advance (1.10 ns, trimmed to 0.98 to 1.20 ns).
+1. ``build/dill_det_fast``, kept as ``build/fast_trial1``: release 1.0's
+   RTL and netlist (the grade's synthesis gave release 1.0's netlist, MD5
+   4fb086f0, since the ABC script takes no delay target), the release
+   tree settings with the grade's SRAM advance (1.10 ns, trimmed to 0.98
+   to 1.20 ns).
 2. ``build/fast_trial2``: the grade's RTL of commit 4dd7537 (ACS units,
    backward recursion, metric port, stream buffers and sample FIFO of
    ``rtl/fast/``), tree as trial 1.
 3. ``build/fast_trial3``: trial 2's RTL with the balanced tree: buffers
-   200 um apart and ``flow/lib/clock_balance.tcl`` after the tree.
+   200 um apart and ``flow/lib/clock_balance.tcl`` after the tree (commit
+   b5a5935).
+4. ``build/fast_trial4``: release 1.0's RTL with the grade's sample FIFO
+   (record 29), balanced tree.
+5. ``build/dill_det_fast``: the grade as committed in 6a88094, release
+   1.0's RTL with the grade's sample FIFO and the tree of trial 1.
 
 Clock tree on release 1.0's placement
 -------------------------------------
@@ -46,19 +52,20 @@ sign-off's extraction of the database named. Hold is at fast.
 
 .. table:: Trials at 7.692 ns (ns)
 
-   ================================  ===========  ===========  ===========  ===========
-   Stage                             Trial 1      Trial 2      Trial 3      Trial 4
-   ================================  ===========  ===========  ===========  ===========
-   RTL                               release 1.0  grade        grade        FIFO only
-   tree                              stock        stock        balanced     balanced
-   tree stage, after repair          +0.460       +0.711       +0.629       +0.332
-   global route, before repair       -0.167       +0.380       +0.400       -0.333
-   global route, after repair        +0.235       +0.356       +0.129       +0.230
-   detailed route (``7_route``)      -0.202       +0.382       stopped      stopped
-   first repair (``7_repair_1``)     +0.037
-   sign-off, setup                   +0.260
-   sign-off, hold (0.06 ns)          +0.041
-   ================================  ===========  ===========  ===========  ===========
+   ================================  ===========  ===========  ===========  ===========  ===========
+   Stage                             Trial 1      Trial 2      Trial 3      Trial 4      Trial 5
+   ================================  ===========  ===========  ===========  ===========  ===========
+   RTL                               release 1.0  grade        grade        FIFO only    FIFO only
+   tree                              stock        stock        balanced     balanced     stock
+   detailed placement (no tree)      +0.179                                              +0.087
+   tree stage, after repair          +0.460       +0.711       +0.629       +0.332       +0.346
+   global route, before repair       -0.167       +0.380       +0.400       -0.333       -0.384
+   global route, after repair        +0.235       +0.356       +0.129       +0.230       +0.084
+   detailed route (``7_route``)      -0.202       +0.382       stopped      stopped      +0.058
+   first repair (``7_repair_1``)     +0.037                                              +0.084
+   sign-off, setup                   +0.260                                              +0.085
+   sign-off, hold (0.06 ns)          +0.041                                              +0.040
+   ================================  ===========  ===========  ===========  ===========  ===========
 
 Trial 2's repair stages read their extraction through the grade's
 sign-off configuration, whose files name ``build/dill_det_fast``, so in
@@ -131,6 +138,19 @@ global route failed twice: a gate moved up the tree left
 engine 3's ``alpha_ram`` reached 1.427 ns of advance, over its 1.38 ns
 window. Trials 3 and 4 were stopped, and the balancing is not used.
 
+Trial 5, the grade as committed, ran through the final loop and fill,
+and sign-off's timing, clock and electrical checks read its final
+database (``signoff run signoff/dill_det_fast.toml --only
+parasitics,slack,clocks,electrical``): setup +0.085 ns, hold +0.040 ns at fast
+with 0.06 ns. Its netlist differs from trial 1's by the FIFO's four
+pointer registers, and its placement came out 0.15 ns worse at global
+route, which the repair rounds on sign-off's extraction held to a smaller
+margin than trial 1's. The loop found 10 core pins over 0.8 ns before it
+(one over 0.9 ns, worst 0.960 ns) and left 9 over 0.8 ns and none over
+0.9 ns (worst 0.900 ns); the nine are not yet named with their causes.
+Sign-off's electrical check passed. MD5 of trial 5's ``8_final.odb`` is
+d0d9ad3f, of its ``1_synth.v`` ccb6646c.
+
 Decision
 --------
 
@@ -140,4 +160,7 @@ none of trial 2's RTL changes, whose files stand in commit 4dd7537. The
 grade's only RTL change is the sample FIFO's read pointer register that
 the testbench needs (record 29), with the stock tree and the grade's SRAM
 advance. The tree's skew that is not deliberate (0.83 ns of register
-spread at slow) stays, and is listed as open.
+spread at slow on trial 1) stays, and is listed as open. Trial 5, built
+so, passed sign-off's timing, clock and electrical checks at 7.692 ns
+with +0.085 ns of setup slack. No full sign-off run, own check or
+hand-off of the grade's database has run yet.

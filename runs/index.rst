@@ -20,7 +20,7 @@ signoff``, which rebuilt both revisions of record 20 bit for bit; its row
 gives the base's figures. Records 27 to 29 hold the 130 MHz grade: record
 27 reads release 1.0's layout at 7.692 ns (its row gives that layout's
 worst slack on sign-off's extraction), record 28 the grade's first trials
-(its row gives trial 1, release 1.0's netlist, on sign-off's timing
+(its row gives trial 5, the grade as committed, on sign-off's timing
 checks), and record 29 the testbench's FIFO run at 7.692 ns.
 
 =========================== =========== ========= ========= ========= ========== ===== =============
@@ -53,7 +53,7 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 `25_compact_clean`_         sign-off    +0.322    0         +0.038    0          0     1,578,120
 `26_clean_split`_           sign-off    +0.051    0         +0.040    0          0     1,557,400
 `27_fast_budget`_           reading     -0.945    n/a       n/a       n/a        n/a   n/a
-`28_fast_trials`_           sign-off    +0.260    0         +0.041    0          n/a   n/a
+`28_fast_trials`_           sign-off    +0.085    0         +0.040    0          n/a   n/a
 `29_fast_fifo`_             bench       n/a       n/a       n/a       n/a        n/a   n/a
 =========================== =========== ========= ========= ========= ========== ===== =============
 

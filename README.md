@@ -76,6 +76,11 @@ It is not signed off yet, and `signoff/pending` lists what is open.
   An exact loop shortening and a faster metric port were built, proved
   and measured (+0.382 ns after routing against -0.202 ns), and are not
   used, since the flow closes without them (commit 4dd7537).
+- The grade as committed (trial 5) ran to GDS and passed sign-off's
+  slack, clock and electrical checks at 7.692 ns: setup +0.085 ns, hold
+  +0.040 ns at 0.06 ns, no core pin over 0.9 ns (record 28). Its full
+  sign-off run, own checks, hand-off views and clean run are still to
+  come.
 - The grade keeps release 1.0's tree settings, with 0.829 ns of register
   spread at slow. A balanced tree was tried and not used (record 28).
 - Release 1.0's netlist keeps its MD5 (`make synth-digest`, in CI).
