@@ -266,19 +266,11 @@ note "[llength $north_order] north pins and [llength $west_pins] west pins check
 # flow/lib/pin_table.tcl, and must match it shape for shape.
 set footprint_file $block_dir/production_pins.tsv
 if {[file exists $footprint_file]} {
+  source flow/lib/footprint.tcl
   set channel [open $footprint_file]
   set wanted [lsearch -all -inline -not -glob [split [string trim [read $channel]] \n] {#*}]
   close $channel
-  set found [list [format "die\t-\t-\t%.3f\t%.3f\t%.3f\t%.3f" \
-    [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]]
-  foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[block] getBTerms]] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend found [format "pin\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" [$bterm getName] [[$box getTechLayer] getName] \
-          [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-      }
-    }
-  }
+  set found [footprint_rows]
   set differing 0
   foreach row [lsort $wanted] other [lsort $found] {
     if {$row ne $other} {

@@ -6,20 +6,11 @@
 # a die row and one row a pin shape (layer and box in um), in name order.
 
 source flow/lib/common.tcl
+source flow/lib/footprint.tcl
 read_views
 read_db $::env(PIN_TABLE_DESIGN)
 
-set die [[block] getDieArea]
-set rows [list [format "die\t-\t-\t%.3f\t%.3f\t%.3f\t%.3f" \
-  [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]]
-foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[block] getBTerms]] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      lappend rows [format "pin\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" [$bterm getName] [[$box getTechLayer] getName] \
-        [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-    }
-  }
-}
+set rows [footprint_rows]
 
 # The source is named by its path in the project, also from another
 # checkout's build folder.
