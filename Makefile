@@ -120,15 +120,6 @@ signoff-release1: final
 	$(MAKE) --no-print-directory -k handoff handoff-check handoff-check-fault REVISION="base eco" || status=1; \
 	exit $$status
 
-# The derivative to GDS, its sign-off run, its own checks and its hand-off
-# views.
-signoff-compact: compact-final
-	@status=0; \
-	$(COMPACT_SIGNOFF) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory -k compact-own-checks || status=1; \
-	$(MAKE) --no-print-directory -k handoff handoff-check handoff-check-fault REVISION=compact || status=1; \
-	exit $$status
-
 # Everything, one part after the other: about ten hours on this machine's
 # 15 cores, from the parts' own times. Each part also runs alone from a
 # clean checkout.
@@ -175,18 +166,28 @@ $(addprefix compact-,$(COMPACT_STAGES)): compact-synth
 compact-signoff-early: compact-place
 	$(COMPACT_SIGNOFF) --early $(COMPACT_BUILD)/4_place.odb
 
-# The derivative's configuration with the release bars
-release-compact:
-	$(COMPACT_SIGNOFF) --release -j $(SIGNOFF_JOBS) --out build/release/dill_det_compact
-
 # ----------------------------------------------------------------------------
 # Own checks of the production-target blocks, each with a run that must fail
 # ----------------------------------------------------------------------------
 
-# The derivative's and the grade's checks, named PREFIX-CHECK, on the
-# block of build folder BUILD and settings folder BLOCK:
-# $(call production_checks,PREFIX,BUILD,BLOCK)
+# The derivative's and the grade's sign-off, release run and checks,
+# named signoff-PREFIX, release-PREFIX and PREFIX-CHECK, on the block of
+# build folder BUILD, settings folder BLOCK and sign-off command SIGNOFF:
+# $(call production_checks,PREFIX,BUILD,BLOCK,SIGNOFF)
 define production_checks
+# The block to GDS, its sign-off run, its own checks and its hand-off
+# views, all of which run even when one fails
+signoff-$(1): $(1)-final
+	@status=0; \
+	$(4) -j $$(SIGNOFF_JOBS) || status=1; \
+	$$(MAKE) --no-print-directory -k $(1)-own-checks || status=1; \
+	$$(MAKE) --no-print-directory -k handoff handoff-check handoff-check-fault REVISION=$(1) || status=1; \
+	exit $$$$status
+
+# The block's configuration with the release bars
+release-$(1):
+	$(4) --release -j $$(SIGNOFF_JOBS) --out build/release/dill_det_$(1)
+
 # The placed design has no clock tree, so the check must fail on it.
 $(1)-check-clocks-fault: $(1)-place
 	@if FLOW_BUILD=$(2) FLOW_BLOCK=$(3) CHECK_DESIGN=$(2)/4_place.odb CHECK_CORNER=slow \
@@ -250,7 +251,7 @@ $(1)-hold-share-fault: $(1)-hold-share
 	@echo "$(1)-hold-share-fault: 20,000 added delay cells break the hold share, as it must"
 endef
 
-$(eval $(call production_checks,compact,$(COMPACT_BUILD),flow/dill_det_compact))
+$(eval $(call production_checks,compact,$(COMPACT_BUILD),flow/dill_det_compact,$(COMPACT_SIGNOFF)))
 
 # ----------------------------------------------------------------------------
 # 130 MHz speed grade
@@ -278,20 +279,7 @@ fast-test:
 fast-signoff-early: fast-place
 	$(FAST_SIGNOFF) --early $(FAST_BUILD)/4_place.odb
 
-# The grade to GDS, its sign-off run, its own checks and its hand-off
-# views, all of which run even when one fails
-signoff-fast: fast-final
-	@status=0; \
-	$(FAST_SIGNOFF) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory -k fast-own-checks || status=1; \
-	$(MAKE) --no-print-directory -k handoff handoff-check handoff-check-fault REVISION=fast || status=1; \
-	exit $$status
-
-# The grade's configuration with the release bars
-release-fast:
-	$(FAST_SIGNOFF) --release -j $(SIGNOFF_JOBS) --out build/release/dill_det_fast
-
-$(eval $(call production_checks,fast,$(FAST_BUILD),flow/dill_det_fast))
+$(eval $(call production_checks,fast,$(FAST_BUILD),flow/dill_det_fast,$(FAST_SIGNOFF)))
 
 # Release 1.0's synthesized netlist, which the grade's design file and
 # synthesis setting must leave as it was
