@@ -299,16 +299,18 @@ def write_picture(path, title, units, die, cells, unit_labels, macros, groups, w
     draw_text(top.shapes(text), title, die[0], picture.title_bottom, picture.text_size * 1.2, dbu)
 
     # North arrow
-    arrow_x = die[2] - int(2 * picture.row)
-    arrow = db.Polygon([db.Point(arrow_x + picture.row // 2 - picture.row // 12, picture.title_bottom),
-                        db.Point(arrow_x + picture.row // 2 + picture.row // 12, picture.title_bottom),
-                        db.Point(arrow_x + picture.row // 2 + picture.row // 12, picture.title_bottom + picture.row),
-                        db.Point(arrow_x + picture.row, picture.title_bottom + picture.row),
-                        db.Point(arrow_x + picture.row // 2, picture.title_bottom + int(1.8 * picture.row)),
-                        db.Point(arrow_x, picture.title_bottom + picture.row),
-                        db.Point(arrow_x + picture.row // 2 - picture.row // 12, picture.title_bottom + picture.row)])
+    row = picture.row
+    base = picture.title_bottom
+    arrow_x = die[2] - int(2 * row)
+    arrow = db.Polygon([db.Point(arrow_x + row // 2 - row // 12, base),
+                        db.Point(arrow_x + row // 2 + row // 12, base),
+                        db.Point(arrow_x + row // 2 + row // 12, base + row),
+                        db.Point(arrow_x + row, base + row),
+                        db.Point(arrow_x + row // 2, base + int(1.8 * row)),
+                        db.Point(arrow_x, base + row),
+                        db.Point(arrow_x + row // 2 - row // 12, base + row)])
     top.shapes(text).insert(arrow)
-    draw_text(top.shapes(text), "N", arrow_x + int(1.3 * picture.row), picture.title_bottom + picture.row // 3, picture.text_size, dbu)
+    draw_text(top.shapes(text), "N", arrow_x + int(1.3 * row), base + row // 3, picture.text_size, dbu)
 
     # Legend
     entries = [(unit, "%s  %d" % (legend, len(groups.get(unit, [])))) for unit, legend, _ in UNITS]
