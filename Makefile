@@ -7,11 +7,29 @@ FLOW    := $(MAKE) --no-print-directory -f flow/Makefile
 
 .PHONY: test goals synth floorplan gplace place cts grt route final gds checks check-floorplan check-floorplan-fault \
         signoff-early signoff release check-clocks check-clocks-fault scan-shift scan-shift-fault reset-x reset-x-netlist reset-x-fault \
-        rtl-equiv rtl-equiv-fault clock-gates clock-gates-fault own-checks
+        rtl-equiv rtl-equiv-fault clock-gates clock-gates-fault own-checks sample-reset sample-reset-fault
 
-test:
+test: sample-reset sample-reset-fault
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 	python3 model/test_model.py
+
+# Sample resets in traffic at six phases, on the RTL of the production
+# revisions and of the speed grade: the FIFO's write side changes only at
+# sample_clk edges, and the words from the third edge after each release
+# are taken in order.
+sample-reset:
+	@tests/sample_reset/run.sh --design design.json
+	@tests/sample_reset/run.sh --design design_fast.json
+
+# A copy of the RTL whose sample reset clears the input registers and the
+# lost mark asynchronously from the pin must fail. Exit 2 is a run that
+# could not be made, which does not count as the expected failure.
+sample-reset-fault:
+	@status=0; tests/sample_reset/run.sh --fault || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  echo "sample-reset-fault: the asynchronous clear did not fail the check (status $$status)" >&2; exit 1; \
+	fi
+	@echo "sample-reset-fault: the asynchronous clear fails the check, as it must"
 
 # The outline goal needs a placed database, so the goals are judged with
 # the bench on 4_place.

@@ -92,8 +92,9 @@ set_output_delay {*}$core_arrival -min 0.0 $core_scan_out
 # Resets
 # ----------------------------------------------------------------------------
 
-# Both reset pins are asynchronous and reach only the reset synchronizers
-# and the cross-domain reset synchronizers in this mode. Their delay is
+# Both reset pins are asynchronous. In this mode rst_n reaches only the
+# core's reset synchronizer and the synchronizer into the sample domain, and
+# sample_rst_n only its synchronizers into both domains. Their delay is
 # bounded so that the reset nets stay well inside one core cycle.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_n sample_rst_n}]
 # Hold is meaningless on an asynchronous pin, so only the bound above applies.

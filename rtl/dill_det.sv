@@ -44,10 +44,11 @@ module dill_det (
 
   // resets
   logic         rst_core_n;
-  logic         rst_sample_n;
   logic         core_reset_sync_n;
   logic         sample_reset_sync_n;
+  logic         sample_reset_s_sync_n;
   logic         core_reset_s;
+  logic         sample_reset_s;
   logic         sample_reset_c;
 
   // sample FIFO to control
@@ -139,12 +140,18 @@ module dill_det (
     .rst_sync_n  (rst_core_n)
   );
 
-  reset_sync u_reset_sample (
-    .clk         (sample_clk),
-    .rst_async_n (sample_rst_n),
-    .test_mode   (test_mode),
-    .rst_sync_n  (rst_sample_n)
+  // The sample reset clears the sample domain's input registers as a
+  // synchronous clear, asserted and released at sample_clk edges, since
+  // they drive the write enable and words of the FIFO, whose pointers and
+  // entries it must not clear. The tester drives the clear directly in test
+  // mode.
+  sync_cell u_sample_reset_sync (
+    .clk (sample_clk),
+    .d   (sample_rst_n),
+    .q   (sample_reset_s_sync_n)
   );
+
+  assign sample_reset_s = test_mode ? ~sample_rst_n : ~sample_reset_s_sync_n;
 
   // Each reset also clears the other domain's side of the crossing, as a
   // synchronous clear, so no flop there is cleared mid-transfer.
@@ -172,7 +179,7 @@ module dill_det (
 
   sample_fifo u_sample_fifo (
     .sample_clk   (sample_clk),
-    .rst_sample_n (rst_sample_n),
+    .in_clear     (sample_reset_s),
     .wr_clear     (core_reset_s),
     .sample_valid (sample_valid),
     .sample_ctrl  (sample_ctrl),

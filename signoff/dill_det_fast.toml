@@ -66,14 +66,14 @@ reason = "FIFO words, read only once the synchronized write pointer shows them"
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "sample_rst_n"]
-to = ["u_core_reset_to_sample.stage1*", "u_sample_reset_to_core.stage1*"]
-reason = "each reset pin, synchronized into the other domain as a synchronous clear"
+to = ["u_core_reset_to_sample.stage1*", "u_sample_reset_to_core.stage1*", "u_sample_reset_sync.stage1*"]
+reason = "each reset pin, synchronized into the other domain as a synchronous clear; the sample reset also into its own domain, as the input registers' synchronous clear"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "sample_rst_n"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous assertion, release through a two-stage reset synchronizer in each domain"
+reason = "asynchronous assertion, release through the core domain's two-stage reset synchronizer"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -5,7 +5,7 @@
 module sample_fifo (
   // sample side
   input  logic        sample_clk,
-  input  logic        rst_sample_n,
+  input  logic        in_clear,
   input  logic        wr_clear,
   input  logic        sample_valid,
   input  logic        sample_ctrl,
@@ -47,9 +47,11 @@ module sample_fifo (
   // Sample side
   // ==========================================================================
 
-  // input registers
-  always_ff @(posedge sample_clk or negedge rst_sample_n) begin
-    if (!rst_sample_n) begin
+  // Input registers. They feed the write enable and the words of the
+  // pointers and entries, which have no reset, so their clear is
+  // synchronous to sample_clk like every other change of the write side.
+  always_ff @(posedge sample_clk) begin
+    if (in_clear) begin
       in_valid <= 1'b0;
       in_ctrl  <= 1'b0;
       in_i     <= '0;
@@ -90,10 +92,8 @@ module sample_fifo (
   end
 
   // lost mark for the next stored word
-  always_ff @(posedge sample_clk or negedge rst_sample_n) begin
-    if (!rst_sample_n) begin
-      lost_pending <= 1'b0;
-    end else if (wr_clear) begin
+  always_ff @(posedge sample_clk) begin
+    if (in_clear || wr_clear) begin
       lost_pending <= 1'b0;
     end else if (in_valid && full) begin
       lost_pending <= 1'b1;
