@@ -299,18 +299,19 @@ fast-signoff-early: fast-place
 
 $(eval $(call production_checks,fast,$(FAST_BUILD),flow/dill_det_fast,$(FAST_SIGNOFF)))
 
-# Release 1.0's synthesized netlist, which the grade's design file and
-# synthesis setting must leave as it was
-RELEASE1_SYNTH_MD5 := 4fb086f0abeff328574d18ad30fc568c
+# The production revisions' synthesized netlist (the RTL with the sample
+# FIFO's synchronous clear), which the grade's design file and synthesis
+# setting must leave as it was
+PRODUCTION_SYNTH_MD5 := e28b79829b0a434796d364fb6aea5046
 
 SYNTH_DIGEST_FILE  ?= build/dill_det/1_synth.v
 
 synth-digest: synth
 	@digest=$$(md5sum <$(SYNTH_DIGEST_FILE) | cut -d' ' -f1); \
-	if [ "$$digest" != "$(RELEASE1_SYNTH_MD5)" ]; then \
-	  echo "synth-digest: $(SYNTH_DIGEST_FILE) has MD5 $$digest, release 1.0's is $(RELEASE1_SYNTH_MD5)" >&2; exit 1; \
+	if [ "$$digest" != "$(PRODUCTION_SYNTH_MD5)" ]; then \
+	  echo "synth-digest: $(SYNTH_DIGEST_FILE) has MD5 $$digest, the production revisions' is $(PRODUCTION_SYNTH_MD5)" >&2; exit 1; \
 	fi; \
-	echo "synth-digest: $(SYNTH_DIGEST_FILE) equals release 1.0's netlist (MD5 $$digest)"
+	echo "synth-digest: $(SYNTH_DIGEST_FILE) equals the production revisions' netlist (MD5 $$digest)"
 
 # A copy of the netlist with one cell renamed must fail the comparison.
 synth-digest-fault: synth

@@ -156,8 +156,8 @@ covers it.
          hold at fast on engine 0's ``alpha_ram``,             (slow) at 7.692 ns (section 9.5).           run; SRAM input slack in sign-off's
          and the high end is SRAM input setup at                                                           reports (record 27)
          slow, 0.241 ns at 7.692 ns.
-   F5    A define in the released RTL changes the    minor     The changed module in ``rtl/fast/``, named  ``make synth-digest`` in CI (release
-         sources of releases 1.0 and 1.1, and                  only in ``design_fast.json`` and read by    1.0's netlist MD5) and its fault run;
+   F5    A define in the released RTL changes the    minor     The changed module in ``rtl/fast/``, named  ``make synth-digest`` in CI (the
+         sources of releases 1.0 and 1.1, and                  only in ``design_fast.json`` and read by    production netlist's MD5) and its fault run;
          synthesis would merge duplicated control              the grade's synthesis setting. The grade    the clean rebuild of releases 1.0 and
          registers back.                                       duplicates no register.                     1.1
    ====  ==========================================  ========  ==========================================  =====================================
@@ -167,3 +167,22 @@ FIFO run fails at 7.692 ns on release 1.0's RTL, because the shortest
 core clock stop that overflows the FIFO varies by two words with the
 restart phase. The grade's FIFO crosses its read pointer one core cycle
 later (section 9.2, record 29).
+
+5. After release 1.1
+====================
+
+One defect was found in the released designs after release 1.1.
+
+.. table:: After release 1.1
+
+   ====  ==========================================  ========  ==========================================  =====================================
+   Item  Failing case                                Severity  Fix                                         Covered by
+   ====  ==========================================  ========  ==========================================  =====================================
+   S1    A sample reset that falls near a            serious   The sample reset reaches the input          ``make sample-reset`` on both designs
+         ``sample_clk`` edge that writes a word                registers and the lost mark as a            and its fault run, in ``make test``;
+         clears the FIFO's input registers                     synchronous clear through a two-stage       sign-off's crossings check with the
+         asynchronously, so the write pointer and              synchronizer in the sample domain           new synchronizer
+         entries, which have no reset, can take                (interface, section 6.1).
+         the write in part: words are replayed
+         and lost after the release.
+   ====  ==========================================  ========  ==========================================  =====================================

@@ -155,8 +155,12 @@ pin's own layer.
 6. Test
 =======
 
-``test_mode`` bypasses the reset synchronizers, so the tester holds both
-resets directly. ``scan_en`` selects shift and enables every clock gate.
+In ``test_mode`` each reset's synchronizer in its own domain is bypassed,
+so the tester's reset pin clears that domain directly (the sample domain
+at the next ``sample_clk`` edge). The clears that a reset sends into the
+other domain still pass through their synchronizers, so the first two
+``sample_clk`` cycles after ``rst_n`` are not taken in ``test_mode``
+either. ``scan_en`` selects shift and enables every clock gate.
 The block has nine scan chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` in the
 ``clk`` domain and ``scan_in[8]`` to ``scan_out[8]`` in the ``sample_clk``
 domain. The tester budget is 10 ns on each scan port at 25 MHz. Note that

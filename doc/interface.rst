@@ -24,38 +24,38 @@ seen from ``dill_det``.
 
 .. table:: Port list
 
-   ==================  =====  =====  ===========  ==========================================
-   Port                Dir    Width  Clock        Function
-   ==================  =====  =====  ===========  ==========================================
-   ``clk``             in     1      \-           core clock, 115 MHz
-   ``rst_n``           in     1      async        core reset, active low
-   ``sample_clk``      in     1      \-           sample clock, 80 MHz, asynchronous to clk
-   ``sample_rst_n``    in     1      async        sample-domain reset, active low
-   ``scan_en``         in     1      \-           scan shift enable
-   ``test_mode``       in     1      \-           test mode, bypasses reset synchronizers
-   ``scan_in``         in     9      \-           scan chain inputs
-   ``scan_out``        out    9      \-           scan chain outputs
-   ``sample_valid``    in     1      sample_clk   a sample or control word is present
-   ``sample_ctrl``     in     1      sample_clk   the word is a control word
-   ``sample_i``        in     10     sample_clk   in-phase sample, two's complement
-   ``sample_q``        in     10     sample_clk   quadrature sample, two's complement
-   ``ext_valid``       out    1      clk          extrinsic beat present
-   ``ext_ready``       in     1      clk          decoder accepts the beat
-   ``ext_llr``         out    48     clk          eight 6-bit extrinsic LLRs
-   ``ext_last``        out    1      clk          last beat of a stream (beat 255)
-   ``ext_tag``         out    1      clk          in-flight slot of the codeword
-   ``ext_final``       out    1      clk          stream of the codeword's final pass
-   ``apr_valid``       in     1      clk          a-priori beat present
-   ``apr_ready``       out    1      clk          detector accepts the beat
-   ``apr_llr``         in     48     clk          eight 6-bit a-priori LLRs
-   ``apr_last``        in     1      clk          last beat of a stream
-   ``apr_tag``         in     1      clk          in-flight slot the beat belongs to
-   ``status_pass``     out    1      clk          a detector pass is running
-   ``status_drop``     out    1      clk          sticky: a codeword was dropped
-   ``status_cfg_err``  out    1      clk          sticky: a control word was rejected
-   ``status_tag_err``  out    1      clk          sticky: an a-priori beat was discarded
-   ``status_overflow`` out    1      clk          sticky: the sample FIFO overflowed
-   ==================  =====  =====  ===========  ==========================================
+   ===================  =====  =====  ===========  ==========================================
+   Port                 Dir    Width  Clock        Function
+   ===================  =====  =====  ===========  ==========================================
+   ``clk``              in     1      \-           core clock, 115 MHz
+   ``rst_n``            in     1      async        core reset, active low
+   ``sample_clk``       in     1      \-           sample clock, 80 MHz, asynchronous to clk
+   ``sample_rst_n``     in     1      async        sample-domain reset, active low
+   ``scan_en``          in     1      \-           scan shift enable
+   ``test_mode``        in     1      \-           test mode, bypasses each reset's own-domain synchronizer
+   ``scan_in``          in     9      \-           scan chain inputs
+   ``scan_out``         out    9      \-           scan chain outputs
+   ``sample_valid``     in     1      sample_clk   a sample or control word is present
+   ``sample_ctrl``      in     1      sample_clk   the word is a control word
+   ``sample_i``         in     10     sample_clk   in-phase sample, two's complement
+   ``sample_q``         in     10     sample_clk   quadrature sample, two's complement
+   ``ext_valid``        out    1      clk          extrinsic beat present
+   ``ext_ready``        in     1      clk          decoder accepts the beat
+   ``ext_llr``          out    48     clk          eight 6-bit extrinsic LLRs
+   ``ext_last``         out    1      clk          last beat of a stream (beat 255)
+   ``ext_tag``          out    1      clk          in-flight slot of the codeword
+   ``ext_final``        out    1      clk          stream of the codeword's final pass
+   ``apr_valid``        in     1      clk          a-priori beat present
+   ``apr_ready``        out    1      clk          detector accepts the beat
+   ``apr_llr``          in     48     clk          eight 6-bit a-priori LLRs
+   ``apr_last``         in     1      clk          last beat of a stream
+   ``apr_tag``          in     1      clk          in-flight slot the beat belongs to
+   ``status_pass``      out    1      clk          a detector pass is running
+   ``status_drop``      out    1      clk          sticky: a codeword was dropped
+   ``status_cfg_err``   out    1      clk          sticky: a control word was rejected
+   ``status_tag_err``   out    1      clk          sticky: an a-priori beat was discarded
+   ``status_overflow``  out    1      clk          sticky: the sample FIFO overflowed
+   ===================  =====  =====  ===========  ==========================================
 
 LLR ``j`` of a beat (``j`` = 0 to 7) occupies bits ``6j+5`` to ``6j`` of
 ``ext_llr`` or ``apr_llr``. An LLR is a 6-bit two's complement number from
@@ -80,10 +80,14 @@ waits. A word with ``sample_ctrl`` low is a data sample. A word with
 Words pass through an 8-entry FIFO into the core clock domain, where they
 are read at up to one word per ``clk`` cycle. The core side reads
 continuously, so the FIFO fills only when the core clock is stopped or
-slower than specified. At the full input rate about five entries are taken
-by words in the pointer synchronizers, so a stop of the core clock for more
-than about three sample words overflows it. A word that finds the FIFO full
-is lost. The next word that is stored carries a lost mark, and on reading
+slower than specified. A stop of the core clock is counted by the words
+that arrive in it: the rising edges of ``sample_clk`` between the last
+rising edge of ``clk`` before the stop and the first one after it. At the
+full input rate, a stop of at most four words never overflows the FIFO at
+115 MHz and one of six or more always does; at 130 MHz (the speed grade)
+the figures are three and five. A stop of five words at 115 MHz, or of four
+at 130 MHz, overflows it or not depending on the phase of the restart. A
+word that finds the FIFO full is lost. The next word that is stored carries a lost mark, and on reading
 it the core sets ``status_overflow`` and drops the codeword being received,
 if any. The marked word itself is then handled as usual, so a marked
 frame-start word starts a new codeword.
@@ -129,7 +133,8 @@ exist). If none is free, the codeword is dropped: ``status_drop`` is set and
 its samples are discarded. A frame-start word inside a codeword abandons
 that codeword, sets ``status_drop``, and starts a new one. A codeword is
 also dropped, without ``status_drop``, by a sample reset while it is being
-received (section 6), and with ``status_overflow`` by a lost mark.
+received (section 6), and by a lost mark, which sets ``status_overflow``
+but not ``status_drop``.
 
 4. Decoder exchange
 ===================
@@ -146,7 +151,7 @@ high.
 
 ``ext_tag`` and ``apr_tag`` name the in-flight slot (0 or 1) that holds X.
 A codeword keeps its slot from its first pass until its final stream has
-left. ``ext_final`` is high on every beat of the stream of the final pass.
+left. A codeword takes slot 0 if it is free, otherwise slot 1. ``ext_final`` is high on every beat of the stream of the final pass.
 ``ext_last`` is high on beat 255 only.
 
 4.2 Extrinsic handshake
@@ -162,8 +167,10 @@ cycle. Streams leave in the order in which their passes ended.
 
 ``apr_ready`` is driven from registered state only. It is high only while
 some slot awaits a-priori beats and the a-priori block buffer has room, and
-it does not depend on ``apr_tag`` or ``apr_valid`` in the same cycle. It
-drops for one cycle after a beat that may be a stream's 256th. A slot
+it does not depend on ``apr_tag`` or ``apr_valid`` in the same cycle.
+While an open stream holds 255 beats, ``apr_ready`` is low in the cycle
+after each cycle in which it was high, unless the other slot also awaits
+beats. A slot
 awaits beats from the end of its extrinsic stream (other than the final
 one) until its 256th a-priori beat.
 
@@ -211,9 +218,14 @@ The decoder must:
 - share ``rst_n`` with the detector (see the integration notes).
 
 With these, at P = 8 and W = 96 each codeword's loop from one pass start
-to its next takes at most 1,472 cycles, so passes start on average at most
-every 736 cycles and the detector sustains the front end's 40 Mb/s. The two
-intervals of a loop need not be equal. A decoder that holds only
+to its next takes at most 1,472 cycles, except the loop into which the
+next codeword's first pass enters, which can be up to one pass longer.
+That happens once for each codeword, and at 40 Mb/s the passes still start
+every 736 cycles on average, so the detector sustains the front end's
+40 Mb/s. The two intervals of a loop need not be equal. These obligations
+set the throughput only. The detector has no time-out, so a later a-priori
+stream or an ``ext_ready`` pause of any length is handled as usual and
+only lowers the throughput. A decoder that holds only
 one codeword is busy for 256 + 300 + 256 = 812 cycles a pass and limits the
 rate to 2,048 x 115 MHz / (8 x 812) = 36.3 Mb/s.
 
@@ -234,9 +246,19 @@ the same cycle as a clear stays set.
 6.1 Behaviour
 -------------
 
-Both resets are asserted asynchronously and released through a two-stage
-synchronizer in each clock domain that they clear. In ``test_mode`` the
-synchronizers are bypassed and the ports act directly.
+Both resets are asserted asynchronously at the pins. ``rst_n`` clears the
+core domain at once and is released through a two-stage synchronizer.
+``sample_rst_n`` clears the sample domain's input registers through a
+two-stage synchronizer in that domain, as a synchronous clear on its
+assertion and its release, since those registers make the write enable and
+the words of the FIFO, whose pointers and entries it must not disturb. Each
+reset also acts in the other domain, through a synchronizer, as a
+synchronous clear. In ``test_mode`` each reset's synchronizer in its own
+domain is bypassed, so the port clears that domain directly (the sample
+domain at the next ``sample_clk`` edge). The clears that a reset sends into
+the other domain still pass through their synchronizers, so the first two
+``sample_clk`` cycles after ``rst_n`` are not taken in ``test_mode``
+either.
 
 .. table:: Reset behaviour
 
@@ -248,8 +270,11 @@ synchronizers are bypassed and the ports act directly.
                      flags clear, ``ext_valid`` and ``apr_ready`` go low at once and stay
                      low while the reset lasts. In the sample domain it acts, through a
                      synchronizer, as a clear of the FIFO's write side.
-   ``sample_rst_n``  Clears the sample domain's input registers, and no word is taken
-                     while it lasts. In the core domain it acts, through a synchronizer,
+   ``sample_rst_n``  Clears the sample domain's input registers and any pending lost
+                     mark. Words presented at the first two rising edges of
+                     ``sample_clk`` after it falls may still be stored, and the core
+                     domain's clear discards them; from the third edge on no word is
+                     taken while it lasts. In the core domain it acts, through a synchronizer,
                      as a synchronous clear of the receive path: the FIFO is drained and
                      its words discarded, and the codeword being received is dropped
                      without ``status_drop``. Codewords in flight, the settings, the
@@ -311,34 +336,34 @@ Where two requests can meet on one resource, the outcome is as below.
 
 .. table:: Requests that meet on one resource
 
-   ======================================  ==============================================
-   Resource and requests                   Outcome
-   ======================================  ==============================================
-   a ``cm_ram`` macro: a recursion read    The read wins. A write waits in the engine's
-   and a metric write                      write register until a cycle in which no read
-                                           needs that macro. Reads never wait for writes.
-   a ``cm_ram`` macro: reads of two        The recursion whose stream buffer holds fewer
-   recursions                              words wins; ties go forward, then training,
-                                           then backward.
-   both ports of an ``llr_ram`` bank       Port A (engine) and port B (exchange) never
-                                           address the same word in one cycle: the engine
-                                           works on the running pass's slot, and the
-                                           exchange on the other slot or on a slot whose
-                                           pass has ended.
-   ``llr_ram`` port A: a-priori reads and  Forward reads, then training reads, then
-   extrinsic writes of one engine          extrinsic writes, from buffers sized so that no
-                                           recursion waits.
-   ``llr_ram`` port B: extrinsic reads and Extrinsic reads first. Each uses two cycles per
-   a-priori writes                         block of four beats.
-   ``alpha_ram``                           One write (forward) and one read (backward)
-                                           each cycle, on different halves.
-   the sample FIFO                         Writes and reads of one entry are ordered by
-                                           the Gray pointers; a full FIFO loses the word.
-   a reset against a handshake             The reset wins: the transfer in that cycle is
-                                           not taken, and a stream cut by ``rst_n`` is
-                                           abandoned at both ends.
-   a control word against a codeword in    The codeword keeps its snapshot; the new value
-   flight                                  applies from the next frame start.
-   a clear-status word and a flag event    The flag stays set.
+   =======================================  ==============================================
+   Resource and requests                    Outcome
+   =======================================  ==============================================
+   a ``cm_ram`` macro: a recursion read     The read wins. A write waits in the engine's
+   and a metric write                       write register until a cycle in which no read
+                                            needs that macro. Reads never wait for writes.
+   a ``cm_ram`` macro: reads of two         The recursion whose stream buffer holds fewer
+   recursions                               words wins; ties go forward, then training,
+                                            then backward.
+   both ports of an ``llr_ram`` bank        Port A (engine) and port B (exchange) never
+                                            address the same word in one cycle: the engine
+                                            works on the running pass's slot, and the
+                                            exchange on the other slot or on a slot whose
+                                            pass has ended.
+   ``llr_ram`` port A: a-priori reads and   Forward reads, then training reads, then
+   extrinsic writes of one engine           extrinsic writes, from buffers sized so that no
+                                            recursion waits.
+   ``llr_ram`` port B: extrinsic reads and  Extrinsic reads first. Each uses two cycles per
+   a-priori writes                          block of four beats.
+   ``alpha_ram``                            One write (forward) and one read (backward)
+                                            each cycle, on different halves.
+   the sample FIFO                          Writes and reads of one entry are ordered by
+                                            the Gray pointers; a full FIFO loses the word.
+   a reset against a handshake              The reset wins: the transfer in that cycle is
+                                            not taken, and a stream cut by ``rst_n`` is
+                                            abandoned at both ends.
+   a control word against a codeword in     The codeword keeps its snapshot; the new value
+   flight                                   applies from the next frame start.
+   a clear-status word and a flag event     The flag stays set.
    in one cycle
-   ======================================  ==============================================
+   =======================================  ==============================================

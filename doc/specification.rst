@@ -318,6 +318,21 @@ stream complete for the others. With two ready slots it takes the one that
 did not run last. A received codeword takes a free in-flight slot in order
 of arrival, and its boundary metrics are zeroed then.
 
+At the ports, with the engines idle, ``status_pass`` rises at the sixth
+rising edge of ``clk`` after the edge that transfers a slot's 256th
+a-priori beat. It rises one edge later for each cycle in between in which
+an extrinsic stream reads the LLR memories while a-priori words of that
+slot wait to be written, since the reads have the memories' port first; a
+stream reads in at most four cycles in a row when it starts and then in
+at most two of every four. For a received codeword that waits for an
+in-flight slot, ``status_pass`` rises at the third edge after the edge
+that transfers the last beat of the final stream that frees the slot. A slot is ready one
+edge before ``status_pass`` rises, so two slots that these latencies make
+ready in the same cycle are ordered by the rule above. In the testbench's
+workload, order and random runs, 22 such starts took six edges, 14 took
+seven with extrinsic reads in between, and the one waiting codeword took
+three (``tests/pass_latency/run.sh``).
+
 4. Throughput
 =============
 
@@ -325,12 +340,17 @@ At 40 Mb/s a codeword arrives every 2,048 / 40 Mb/s = 51.2 us, which is
 5,888 cycles of ``clk``. At P = 8 a pass must start every 736 cycles on
 average, so one codeword's loop, from a pass start to its next, may take
 1,472 cycles. The two codewords' passes need not alternate evenly, and the
-testbench's ``throughput_mbps`` is therefore taken from the loop: 2,048 x
-115 MHz / (8 x loop / 2).
+testbench's ``throughput_mbps`` is therefore taken from the longest loop
+that no first pass enters: 2,048 x 115 MHz / (8 x loop / 2).
 The loop holds the longest pass (624 cycles), both streams (512 beats),
-about 10 cycles of exchange pipeline and the decoder's turnaround, at most
-300 cycles: 1,446 cycles, 26 to spare. The decoder accepts the other
-codeword's stream while it returns this one, as the interface requires.
+the exchange pipeline and the decoder's turnaround, at most 300 cycles.
+The testbench's workload run, with a turnaround of exactly 300 cycles,
+measures 1,453 cycles, 19 to spare (bench check of the sign-off runs of
+records 30 and 31). A loop into which the next codeword's first pass
+enters waits for that pass and can be up to one pass longer. That happens
+once for each codeword, and at 40 Mb/s the passes still start every 736
+cycles on average. The decoder accepts the other codeword's stream while
+it returns this one, as the interface requires.
 
 A codeword's metric slot is freed when its final pass ends, about 300
 cycles before the codeword that reuses it begins to arrive.
@@ -759,11 +779,14 @@ specification holds unchanged.
 
 At 40 Mb/s a codeword arrives every 51.2 us, which is 6,656 cycles of
 ``clk`` at 130 MHz. At P = 9 a pass must start every 739.6 cycles on
-average, so one codeword's loop may take 1,479 cycles against the 1,446
-cycles of section 4. The testbench states its throughput at 115 MHz and
-eight passes. At nine passes and 130 MHz the same pass interval carries
-that figure times 130/115 times 8/9: the bench's 40.52 Mb/s gives
-40.72 Mb/s.
+average, so one codeword's loop may take 1,479 cycles against the 1,453
+cycles measured in section 4, except the loop into which the next
+codeword's first pass enters, which can be up to one pass longer. That
+happens once for each codeword, and at 40 Mb/s the passes still start
+every 739.6 cycles on average. The testbench states its throughput at
+115 MHz and eight passes. At nine passes and 130 MHz the same pass
+interval carries that figure times 130/115 times 8/9: the bench's
+40.52 Mb/s gives 40.72 Mb/s.
 
 9.2 What stays and what changes
 -------------------------------

@@ -72,6 +72,29 @@ The testbench has the twelve runs below. All of them pass on the RTL
                            for two ready slots
    ======================  ===========================================================
 
+Beside the testbench, ``make sample-reset`` (part of ``make test``)
+simulates the Yosys-flattened RTL of both the production design and the
+speed grade in Icarus (``tests/sample_reset``). Six sample resets fall
+during traffic, 0.1 to 12.4 ns before a ``sample_clk`` edge, are held for
+16 cycles and are released at six phases. The run asserts that the FIFO's
+write side (input registers, lost mark and write enable) changes only at
+``sample_clk`` edges, and that the core takes the words from the third
+edge after each release in order, with no lost mark and
+``status_overflow`` low. It failed on the RTL of commit 0c896b4, before
+the synchronous clear, with twelve changes of the write side between
+edges on each design, and ``make sample-reset-fault`` fails on a copy of
+the RTL in which the pin clears those registers asynchronously again.
+
+Two measurements, which are not checks, give figures of the interface on
+the same RTL. ``tests/fifo_stop/run.sh`` stops the core clock 1,600 times
+at the full input rate and counts, for each number of words that arrive
+during a stop, the stops that lost a word: at 115 MHz none of up to four
+words, 174 of 200 at five and all from six on; at 130 MHz none of up to
+three words, 75 of 200 at four and all from five on (interface, section
+3.1). ``tests/pass_latency/run.sh`` binds a monitor into the testbench and
+prints the port latencies of each pass start in the workload, order and
+random runs (specification, section 3.5).
+
 3. Coverage and mutants
 =======================
 
@@ -248,5 +271,9 @@ The following were found and are not covered by a test:
   case with one- and two-word clock stops before each quarter end, which are
   not kept in the testbench, left the queue head waiting at most 3 cycles,
   and the skid entry was never used.
+- The sample reset check is a zero-delay simulation. It shows that the
+  FIFO's write side changes only at ``sample_clk`` edges, which removes
+  the cause of a torn write pointer; a torn pointer itself, which needs
+  the flops' timing, is not simulated.
 - The W = 22 part of ``test=windows`` is a relative check. An error common
   to all three metric slots at that window length would pass it.

@@ -8,6 +8,7 @@
 
 set -euo pipefail
 cd "$(dirname "$0")/../.."
+source tests/lib/icarus_rtl.sh
 
 netlist=""
 fault=0
@@ -25,35 +26,18 @@ done
 
 work=${FLOW_BUILD:-build/dill_det}/reset_x
 mkdir -p "$work"
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-cells=$kit/sg13g2_stdcell
-sram=$kit/sg13g2_sram
-macros="RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist"
-
 # Design under test
 if [ -z "$netlist" ]; then
   netlist=$work/rtl.v
   rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-  libs="read_liberty -lib $cells/lib/sg13g2_stdcell_typ_1p20V_25C.lib;"
-  for macro in $macros; do
-    libs="$libs read_liberty -lib $sram/lib/${macro}_typ_1p20V_25C.lib;"
-  done
-  yosys -q -l "$work/elaborate.log" -p "$libs
-    read_slang --top dill_det --ignore-assertions $rtl;
-    setattr -unset init; hierarchy -check -top dill_det; proc; flatten; bwmuxmap; demuxmap; opt_clean;
-    write_verilog -noattr $netlist"
+  elaborate_rtl "$netlist" "$work/elaborate.log" $rtl
 fi
 [ -s "$netlist" ] || { echo "reset_x: FAIL, no netlist $netlist" >&2; exit 1; }
 
 # Kit models
-models=("$cells/verilog/sg13g2_stdcell.v" "$cells/verilog/sg13g2_udp.v"
-        "$sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-        "$sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
-for macro in $macros; do
-  models+=("$sram/verilog/$macro.v")
-done
-iverilog -g2012 -gno-specify -o "$work/reset_x.vvp" -s reset_x_tb \
-  tests/reset_x/reset_x_tb.v "$netlist" "${models[@]}" 2>&1 | grep -v "ifnone" || true
+kit_models
+iverilog -g2012 -gno-specify -I tests/lib -o "$work/reset_x.vvp" -s reset_x_tb \
+  tests/reset_x/reset_x_tb.v "$netlist" "${KIT_MODELS[@]}" 2>&1 | grep -v "ifnone" || true
 [ -s "$work/reset_x.vvp" ] || { echo "reset_x: FAIL, compile" >&2; exit 1; }
 
 # Run

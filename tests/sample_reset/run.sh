@@ -11,6 +11,7 @@
 
 set -euo pipefail
 cd "$(dirname "$0")/../.."
+source tests/lib/icarus_rtl.sh
 
 design=design.json
 fault=0
@@ -30,10 +31,6 @@ name=$(basename "$design" .json)
 work=build/sample_reset/$name$([ "$fault" = 1 ] && echo _fault || true)
 rm -rf "$work"
 mkdir -p "$work"
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-cells=$kit/sg13g2_stdcell
-sram=$kit/sg13g2_sram
-macros="RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # The core clock's half period follows the design's constraint.
 half=$(python3 -c 'import json,sys; print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"][0] / 2)' "$design")
@@ -45,23 +42,10 @@ if [ "$fault" = 1 ]; then
   rtl=$(for f in $rtl; do echo "$work/rtl/$(basename "$f")"; done)
 fi
 
-libs="read_liberty -lib $cells/lib/sg13g2_stdcell_typ_1p20V_25C.lib;"
-for macro in $macros; do
-  libs="$libs read_liberty -lib $sram/lib/${macro}_typ_1p20V_25C.lib;"
-done
-yosys -q -l "$work/elaborate.log" -p "$libs
-  read_slang --top dill_det --ignore-assertions $(echo $rtl);
-  setattr -unset init; hierarchy -check -top dill_det; proc; flatten; bwmuxmap; demuxmap; opt_clean;
-  write_verilog -noattr $work/rtl.v" || { echo "sample_reset: FAIL, elaboration" >&2; exit 2; }
-
-models=("$cells/verilog/sg13g2_stdcell.v" "$cells/verilog/sg13g2_udp.v"
-        "$sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-        "$sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
-for macro in $macros; do
-  models+=("$sram/verilog/$macro.v")
-done
-iverilog -g2012 -gno-specify -DCLK_HALF="$half" -o "$work/sample_reset.vvp" -s sample_reset_tb \
-  tests/sample_reset/sample_reset_tb.v "$work/rtl.v" "${models[@]}" >"$work/compile.log" 2>&1 || true
+elaborate_rtl "$work/rtl.v" "$work/elaborate.log" $rtl || { echo "sample_reset: FAIL, elaboration" >&2; exit 2; }
+kit_models
+iverilog -g2012 -gno-specify -I tests/lib -DCLK_HALF="$half" -o "$work/sample_reset.vvp" -s sample_reset_tb \
+  tests/sample_reset/sample_reset_tb.v "$work/rtl.v" "${KIT_MODELS[@]}" >"$work/compile.log" 2>&1 || true
 [ -s "$work/sample_reset.vvp" ] || { grep -v ifnone "$work/compile.log" | head -n 20; echo "sample_reset: FAIL, compile" >&2; exit 2; }
 
 timeout 900 vvp -n "$work/sample_reset.vvp" >"$work/sample_reset.log" 2>&1 || true

@@ -25,18 +25,9 @@ module sample_reset_tb;
   reg         sample_rst_n = 1'b0;
   reg         sample_valid = 1'b0;
   reg  [19:0] word = 20'd0;
-  wire [8:0]  scan_out;
-  wire        ext_valid;
-  wire [47:0] ext_llr;
-  wire        ext_last;
-  wire        ext_tag;
-  wire        ext_final;
-  wire        apr_ready;
-  wire        status_pass;
-  wire        status_drop;
-  wire        status_cfg_err;
-  wire        status_tag_err;
-  wire        status_overflow;
+  wire        sample_ctrl = 1'b0;
+  wire [9:0]  sample_i = word[19:10];
+  wire [9:0]  sample_q = word[9:0];
 
   integer     errors = 0;
   integer     edges = 0;
@@ -47,36 +38,7 @@ module sample_reset_tb;
   real        t_edge = -1.0;
   reg         armed = 1'b0;
 
-  dill_det dut (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .sample_clk      (sample_clk),
-    .sample_rst_n    (sample_rst_n),
-    .scan_en         (1'b0),
-    .test_mode       (1'b0),
-    .scan_in         (9'd0),
-    .scan_out        (scan_out),
-    .sample_valid    (sample_valid),
-    .sample_ctrl     (1'b0),
-    .sample_i        (word[19:10]),
-    .sample_q        (word[9:0]),
-    .ext_valid       (ext_valid),
-    .ext_ready       (1'b1),
-    .ext_llr         (ext_llr),
-    .ext_last        (ext_last),
-    .ext_tag         (ext_tag),
-    .ext_final       (ext_final),
-    .apr_valid       (1'b0),
-    .apr_ready       (apr_ready),
-    .apr_llr         (48'd0),
-    .apr_last        (1'b0),
-    .apr_tag         (1'b0),
-    .status_pass     (status_pass),
-    .status_drop     (status_drop),
-    .status_cfg_err  (status_cfg_err),
-    .status_tag_err  (status_tag_err),
-    .status_overflow (status_overflow)
-  );
+  `include "dill_det_dut.vh"
 
   always #(`CLK_HALF) clk = ~clk;
   always #(SAMPLE_HALF) sample_clk = ~sample_clk;
