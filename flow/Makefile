@@ -101,9 +101,13 @@ repair: $(call after,route)
 	  -- $(OPENROAD) $(LIB)/route_repair.tcl
 
 # The final stage fills the database of FINAL_FROM, which FINAL_AFTER
-# builds (the derivative's loop stage, in flow/compact.mk).
-FINAL_AFTER ?= repair
-FINAL_FROM  ?= 7_repair
+# builds: every block ends with the loop stage of flow/loop.mk. The base
+# revision's rounds read its own functional SDC (LOOP_SDC), those of the
+# derivative and the grade their block's eco_sdc.
+LOOP_ROUNDS ?= 1 2 3
+LOOP_SDC    ?= constraints/dill_det_func.sdc constraints/dill_det_crossings.sdc
+FINAL_AFTER ?= loop
+FINAL_FROM  ?= loop_$(lastword $(LOOP_ROUNDS))
 
 final: $(call after,$(FINAL_AFTER))
 	@FINAL_FROM=$(FINAL_FROM) $(STAGE) final $(BUILD)/8_final.odb \
@@ -161,3 +165,5 @@ check-floorplan: place
 # The floorplan check must fail on a copy of the design with a moved pin.
 check-floorplan-fault: place
 	@flow/check_floorplan_fault.sh
+
+include flow/loop.mk

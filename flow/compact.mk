@@ -16,7 +16,6 @@ SYNTH_FROM  := build/dill_det/1_synth.v
 LOOP_ROUNDS := 1 2 3
 FINAL_AFTER := loop
 FINAL_FROM  := loop_$(lastword $(LOOP_ROUNDS))
+LOOP_SDC    :=
 
 include flow/Makefile
-
-include flow/loop.mk

@@ -16,7 +16,6 @@ PLAN        := flow/dill_det/floorplan.tcl $(BLOCK)/floorplan.tcl
 LOOP_ROUNDS := 1 2 3
 FINAL_AFTER := loop
 FINAL_FROM  := loop_$(lastword $(LOOP_ROUNDS))
+LOOP_SDC    :=
 
 include flow/Makefile
-
-include flow/loop.mk

@@ -1,8 +1,7 @@
 # ============================================================================
-# loop.mk : transition and hold loop of the production-target blocks
+# loop.mk : transition and hold loop at the end of every block's flow
 # ============================================================================
-# Included by flow/compact.mk and flow/fast.mk after flow/Makefile, with
-# LOOP_ROUNDS and FINAL_FROM set.
+# Included by flow/Makefile, with LOOP_ROUNDS, LOOP_SDC and FINAL_FROM set.
 
 .PHONY: loop slew-count
 
@@ -11,8 +10,9 @@
 # ----------------------------------------------------------------------------
 
 # The ECO revision's rounds on the repaired database, each on sign-off's
-# extraction of the database before it, with the block's own SDC. A round
-# that finds nothing to mend keeps its wires.
+# extraction of the database before it, with the block's own SDC: LOOP_SDC
+# where it is set, otherwise the block's eco_sdc. A round that finds
+# nothing to mend keeps its wires.
 loop: $(call after,repair)
 	@$(STAGE) loop_copy $(BUILD)/loop_0.odb \
 	  -- $(BUILD)/7_repair.odb \
@@ -22,7 +22,7 @@ loop: $(call after,repair)
 	  $(STAGE) parasitics_$$start $(BUILD)/spef_$$start/slow_1p08V_125C.spef \
 	    -- $(BUILD)/$$start.odb $(CONFIG) $(LIB)/route_parasitics.sh \
 	    -- $(LIB)/route_parasitics.sh $$start $(BUILD)/spef_$$start || exit 1; \
-	  ECO_THREADS=8 ECO_START=$(BUILD)/$$start.odb ECO_RESULT=$(BUILD)/loop_$$round.odb \
+	  $(if $(LOOP_SDC),ECO_SDC="$(LOOP_SDC)") ECO_THREADS=8 ECO_START=$(BUILD)/$$start.odb ECO_RESULT=$(BUILD)/loop_$$round.odb \
 	    ECO_SPEF_DIR=$(BUILD)/spef_$$start \
 	    $(STAGE) loop_$$round $(BUILD)/loop_$$round.odb \
 	    -- $(BUILD)/$$start.odb $(BUILD)/spef_$$start/slow_1p08V_125C.spef $(COMMON) \

@@ -5,6 +5,13 @@
 source flow/lib/common.tcl
 set_thread_count $::env(ECO_THREADS)
 
+# A loop stage may name the SDC of its rounds in ECO_SDC: the base
+# revision's loop reads its own functional SDC. Without it the rounds read
+# the block's eco_sdc, the ECO's targets.
+if {[info exists ::env(ECO_SDC)]} {
+  set eco_sdc $::env(ECO_SDC)
+}
+
 set start    $::env(ECO_START)
 set result   $::env(ECO_RESULT)
 set spef_dir $::env(ECO_SPEF_DIR)

@@ -332,7 +332,8 @@ and GNU make, with the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command                 | What it does                                                          |
 |-------------------------|-----------------------------------------------------------------------|
-| `make test`             | the test command: sign-off's lock, design, bench, coverage and mutant checks and the model's self-test |
+| `make test`             | the test command: the sample reset check and its fault run, sign-off's lock, design, bench, coverage and mutant checks and the model's self-test |
+| `make sample-reset`     | sample resets in traffic on the RTL of both designs (Icarus): the FIFO's write side changes only at `sample_clk` edges and the words after each release are taken in order, with `sample-reset-fault` |
 | `make goals`            | sign-off's goals with the bench and the placed outline, on `4_place`    |
 | `make place`            | synthesis, floorplan, global placement, scan stitching, detailed placement |
 | `make final`            | base revision: clock tree, global and detailed routing, two repair rounds on sign-off's extraction, fill and GDS |
@@ -352,14 +353,14 @@ and GNU make, with the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make fast-test`        | the grade's bench, coverage and mutants on its own RTL (`design_fast.json`) |
 | `make fast-final`       | the grade: its own synthesis at 7.692 ns, placement, tree, routing, two repair rounds, the final loop, fill and GDS in `build/dill_det_fast` |
 | `make fast-own-checks`  | the grade's own checks, as the derivative's, with the floorplan check against the production revision's die and pins |
-| `make synth-digest`     | release 1.0's synthesized netlist MD5 unchanged, with `synth-digest-fault` |
+| `make synth-digest`     | the production revisions' synthesized netlist MD5 unchanged by the grade's files, with `synth-digest-fault` |
 | `make unit-picture`     | the placement picture by unit                                          |
 
 `.ci/run` installs missing packages, then runs the test command, the flow
 through detailed placement with the goals and sign-off's early checks, the floorplan and
 clock checks' fault runs, the same for the derivative (placement, early
-sign-off, floorplan check and the two fault runs), release 1.0's
-netlist digest, the grade through detailed
+sign-off, floorplan check and the two fault runs), the production
+netlist's digest, the grade through detailed
 placement with its early sign-off, floorplan check and fault runs, the
 four-state reset check, the unit equivalence check and the clock-gate
 check, each with its fault run.
@@ -368,6 +369,11 @@ Sign-off's rtl check pairs the registers that synthesis merged in four
 units only with the `[[retimed]]` table of the configurations (record 18).
 `make rtl-equiv` (Yosys, per unit, in CI) proves the same four synthesized
 units against their RTL without such a table.
+
+Two measurements, not checks, give figures of the interface and the
+specification: `tests/fifo_stop/run.sh` (FIFO overflow against the length
+of a core clock stop) and `tests/pass_latency/run.sh` (port latencies of a
+pass start, from a monitor bound into the testbench).
 
 ## Documents
 
