@@ -336,7 +336,7 @@ and GNU make, with the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make sample-reset`     | sample resets in traffic on the RTL of both designs (Icarus): the FIFO's write side changes only at `sample_clk` edges and the words after each release are taken in order, with `sample-reset-fault` |
 | `make goals`            | sign-off's goals with the bench and the placed outline, on `4_place`    |
 | `make place`            | synthesis, floorplan, global placement, scan stitching, detailed placement |
-| `make final`            | base revision: clock tree, global and detailed routing, two repair rounds on sign-off's extraction, fill and GDS |
+| `make final`            | base revision: clock tree, global and detailed routing, two repair rounds on sign-off's extraction, the loop at the base's own targets, fill and GDS |
 | `make eco`              | ECO revision: the ECO rounds on a copy of the base's final database, fill and GDS in `build/dill_det_eco` |
 | `make handoff`          | GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of each revision, with the port check |
 | `make own-checks`       | the project's own checks (scan shift, four-state reset, clocks and SRAM advance, floorplan, unit equivalence, clock-gate idle rules), each with a run that must fail |
