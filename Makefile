@@ -107,7 +107,7 @@ clock-gates:
 	@tests/clock_gates/run.sh
 
 # The extrinsic gate enable of the engines is inverted in reset in a copy of
-# engine.sv, as mutant 101 does, so a gate rule must break. Exit 2 is a check
+# engine.sv, as mutant 102 of sign-off's draw does, so a gate rule must break. Exit 2 is a check
 # that could not run, which does not count as the expected failure.
 clock-gates-fault:
 	@status=0; tests/clock_gates/run.sh --fault || status=$$?; \

@@ -76,14 +76,18 @@ Beside the testbench, ``make sample-reset`` (part of ``make test``)
 simulates the Yosys-flattened RTL of both the production design and the
 speed grade in Icarus (``tests/sample_reset``). Six sample resets fall
 during traffic, 0.1 to 12.4 ns before a ``sample_clk`` edge, are held for
-16 cycles and are released at six phases. The run asserts that the FIFO's
-write side (input registers, lost mark and write enable) changes only at
-``sample_clk`` edges, and that the core takes the words from the third
-edge after each release in order, with no lost mark and
-``status_overflow`` low. It failed on the RTL of commit 0c896b4, before
-the synchronous clear, with twelve changes of the write side between
-edges on each design, and ``make sample-reset-fault`` fails on a copy of
-the RTL in which the pin clears those registers asynchronously again.
+16 cycles and are released at six phases. A seventh comes while a lost
+mark is pending: the core clock stops until the full FIFO loses words,
+the front end pauses, and the core clock runs again before the reset.
+The run asserts that the FIFO's write side (input registers, lost mark
+and write enable) changes only at ``sample_clk`` edges, and that the core
+takes the words from the third edge after each release in order, with no
+lost mark and ``status_overflow`` low. On the RTL of commit 0c896b4,
+before the synchronous clear, it failed on each design: its six-reset
+form with twelve changes of the write side between edges, and its
+present form with 13 errors, of which it prints the first ten, all such
+changes. ``make sample-reset-fault`` fails on a copy of the RTL in which
+the pin clears those registers asynchronously again.
 
 Two measurements, which are not checks, give figures of the interface on
 the same RTL. ``tests/fifo_stop/run.sh`` stops the core clock 1,600 times
@@ -98,19 +102,20 @@ random runs (specification, section 3.5).
 3. Coverage and mutants
 =======================
 
-The figures below are from ``signoff run --only
-lock,design,bench,coverage,mutants`` on the RTL with the extrinsic block
-buffers held per block (run folder ``build/tb_work/ports``).
+The figures below are from the base revision's sign-off run of record 30,
+on the RTL with the synchronous sample clear. Before that clear, on the
+RTL of releases 1.0 and 1.1, the same checks read 1,205 of 1,207 lines,
+458 of 461 branches, 28 of 30 mutants and 18 of 20 in control logic.
 
 .. table:: Coverage and mutants
 
    ==========================  ==================  ==========
    Figure                      Result              Bar
    ==========================  ==================  ==========
-   lines                       1,205 of 1,207      90%
-   branches                    458 of 461          90%
-   mutants, all modules        28 of 30            26 of 30
-   mutants, control logic      18 of 20            14 of 20
+   lines                       1,204 of 1,206      90%
+   branches                    458 of 462          90%
+   mutants, all modules        27 of 30            26 of 30
+   mutants, control logic      17 of 20            14 of 20
    ==========================  ==================  ==========
 
 The verdict on mutant 5 varies between runs of the same RTL and
@@ -123,14 +128,14 @@ counted as a survivor, 28 of 30 (``mutants/mutants.csv`` of both runs
 equal). The base's run of record 26 proved mutant 5 equivalent and drew
 a replacement, which gave 29 of 30, and the ECO revision's run of the
 same record gave 28 of 30 with mutant 5 a survivor. Load did not decide
-the verdict in these runs. The lower figure, 28 of 30, is the one quoted.
+the verdict in these runs. The lower figure was the one quoted.
 
 The uncovered points are the metric unit's second write-queue entry
 (``metric_unit.sv``, the skid path, reachable only when the head write
 waits longer than the gap to the next word, which no run produced), the
 sequencer's branch for two streams waiting on an idle exchange, and the
-``test_mode`` bypass of the reset synchronizer, which the testbench holds
-at 0.
+``test_mode`` bypasses of the core's reset synchronizer and of the sample
+domain's clear, which the testbench holds at 0.
 
 A stream buffer passes a word on in the cycle it arrives when it holds
 none. Only the backward metric buffer does so, once a pass, and only at
@@ -140,9 +145,11 @@ bypass survived until the W = 22 part of ``test=windows`` was added. That
 part compares the three copies with each other, not with the model, because
 no generated case has W = 22.
 
-The four surviving mutants change no output in any run, and sign-off
-proved none of them equivalent within its time limit. Each is listed below
-with the reason that no port can show it.
+On the RTL with the synchronous sample clear, sign-off's draw leaves six
+survivors: the four of the earlier RTL, drawn now as 5, 13, 98 and 102,
+and two in the new clear, 11 and 92. The four change no output in any
+run, and sign-off proved none of them equivalent within its time limit.
+Each is listed below with the reason that no port can show it.
 
 .. table:: Surviving mutants
 
@@ -152,19 +159,19 @@ with the reason that no port can show it.
    5      ``metric_unit.sv``: held value of ``metric``    ``metric`` is read only while ``metric_valid`` is
           bit 0 stuck at 0                                high, in the cycle after it was loaded, so its
                                                           held value is never used
-   12     ``window_walker.sv``: backward ``last`` stuck   the branch is reached only at the last step of a
+   13     ``window_walker.sv``: backward ``last`` stuck   the branch is reached only at the last step of a
           at 0                                            short final window (W not dividing 512). The
                                                           entry enable drops in that cycle, so the walker
                                                           keeps ``in_window`` set and its step one lower,
                                                           but nothing uses them until the next pass
                                                           reloads it
-   97     ``extrinsic_unit.sv``: lane-0 compare stuck     lane 0 of the merged data takes every LLR, while
+   98     ``extrinsic_unit.sv``: lane-0 compare stuck     lane 0 of the merged data takes every LLR, while
           at 1 in the data path only                      the write mask is unchanged. The lane-0 mask bit
                                                           is set only by the lane-0 LLR, which always
                                                           completes the word, so lane 0 is written only
                                                           with its own LLR. A word cut by a window end is
                                                           written with lane 0 masked off
-   101    ``engine.sv``: ``~rst_n`` inverted in the       the extrinsic clock then runs between passes and
+   102    ``engine.sv``: ``~rst_n`` inverted in the       the extrinsic clock then runs between passes and
           extrinsic gate enable                           stops in reset. The unit's valid flags are reset
                                                           asynchronously and stay low between passes, so
                                                           only power changes
@@ -173,7 +180,26 @@ with the reason that no port can show it.
 Words cut by a window end, whose masks exclude some lanes, are written at
 every W that is not a multiple of 4. The ``config`` case runs W = 17, and
 every lane written there is compared with the model, so the masked lanes of
-mutant 97 are covered as far as the ports allow.
+mutant 98 are covered as far as the ports allow.
+
+The two survivors in the sample clear are caught by ``make sample-reset``,
+whose runs on copies of the RTL with each mutant's edit failed, but not by
+the testbench, which sign-off's mutant check runs:
+
+- Mutant 11 (``sample_fifo.sv``: the input valid register set, not
+  cleared, in the clear) writes a word of zeros at each of the last two
+  ``sample_clk`` edges of a sample reset. The core takes them as data
+  samples after its receive-path clear ends, and discards them, since no
+  codeword is being received after a sample reset, so no port shows them.
+  The own check sees them where the core takes words (``word 0 taken where
+  word 1 was due``).
+- Mutant 92 (``dill_det.sv``: the sample domain's clear stuck inactive
+  outside test mode) leaves a pending lost mark through a sample reset.
+  The ports show it: the first word stored after the release carries the
+  mark, which sets ``status_overflow`` and drops the codeword being
+  received. The testbench has no run in which a sample reset comes while a
+  lost mark is pending; the own check's seventh reset is such a case
+  (``word 1501 taken with lost mark 1``, ``status_overflow is 1``).
 
 The activity of a clock gate is not visible at the ports, and sign-off's
 design check fails a bench that reaches inside the design
@@ -207,14 +233,14 @@ a gate count other than the table's, a rule whose gates never tick, no
 cycle out of reset, or a run that does not end with the testbench's pass.
 It then exits with 2, and with 1 when a rule is broken. Its fault run
 (``--fault``) inverts the reset term of the extrinsic gate enable in a copy
-of ``engine.sv``, which is the edit of mutant 101, and must exit with 1.
+of ``engine.sv``, which is the edit of mutant 102, and must exit with 1.
 
 On this revision the normal run passed all twelve testbench runs in 77 s
 on two cores, 73 s of which is the Verilator build. The fault run failed
 all twelve, each on an engine's extrinsic gate ticking with no pass
 running. Scratch copies without Verilator, with a syntax error, with the
 monitor bound to no cell, and with a clock too slow to leave reset all
-exited with 2. The behaviour of mutant 101 is thus caught, but only by
+exited with 2. The behaviour of mutant 102 is thus caught, but only by
 this check, so sign-off's mutant figure above still counts it as a
 survivor. The check runs on the RTL with a functional model of the gate
 cell in place of the kit's, whose UDP latch Verilator cannot simulate. It
@@ -261,7 +287,7 @@ The following were found and are not covered by a test:
 
 - Clock-gate activity is not seen by sign-off's testbench and is not
   checked on the netlist. The own check of section 3 covers it on the RTL
-  only, so mutant 101 still survives in sign-off's figure.
+  only, so mutant 102 still survives in sign-off's figure.
 - The bound on the metric of state 2 is not asserted in simulation. It
   rests on the derivation in the specification and on the model's figures
   above.

@@ -11,6 +11,10 @@
 //   - the words that the core takes after its receive-path clear ends are
 //     those of the third sample_clk edge after the release and on, each once,
 //     with no lost mark, and status_overflow stays low.
+// A seventh reset comes while a lost mark is pending: the core clock stops
+// until the full FIFO loses words, the front end then pauses, and the
+// reset must clear the mark (interface, section 6.1), so that no word after
+// the release carries it.
 // CLK_HALF, the half period of clk in ns, is given by the run script.
 
 `timescale 1ns/1ps
@@ -20,6 +24,7 @@ module sample_reset_tb;
   localparam real SAMPLE_HALF = 6.25;
 
   reg         clk = 1'b0;
+  reg         clk_run = 1'b1;
   reg         sample_clk = 1'b0;
   reg         rst_n = 1'b0;
   reg         sample_rst_n = 1'b0;
@@ -40,7 +45,8 @@ module sample_reset_tb;
 
   `include "dill_det_dut.vh"
 
-  always #(`CLK_HALF) clk = ~clk;
+  // The core clock stops low while clk_run is low.
+  always #(`CLK_HALF) if (clk_run || clk) clk = ~clk;
   always #(SAMPLE_HALF) sample_clk = ~sample_clk;
 
   // Edge count and time; the word presented at edge e carries e. After a
@@ -139,6 +145,35 @@ module sample_reset_tb;
     end
   endtask
 
+  task automatic lost_mark_reset;
+    integer takes_before;
+    begin
+      @(posedge clk);
+      #1.0 clk_run = 1'b0;
+      wait (dut.\u_sample_fifo.lost_pending === 1'b1);
+      @(negedge sample_clk) sample_valid = 1'b0;
+      repeat (4) @(posedge sample_clk);
+      clk_run = 1'b1;
+      repeat (40) @(posedge sample_clk);
+      if (dut.\u_sample_fifo.lost_pending !== 1'b1) begin
+        errors = errors + 1;
+        $display("FAIL  no lost mark was pending before the reset");
+      end
+      #5.0 sample_rst_n = 1'b0;
+      repeat (16) @(posedge sample_clk);
+      #3.0 sample_rst_n = 1'b1;
+      release_edge = edges;
+      events = events + 1;
+      @(negedge sample_clk) sample_valid = 1'b1;
+      takes_before = takes;
+      repeat (200) @(posedge sample_clk);
+      if (takes < takes_before + 190) begin
+        errors = errors + 1;
+        $display("FAIL  %0d words taken in 200 cycles after the lost-mark reset", takes - takes_before);
+      end
+    end
+  endtask
+
   initial begin
     fall_phase[0] = 0.1;  rise_phase[0] = 0.1;
     fall_phase[1] = 0.5;  rise_phase[1] = 6.0;
@@ -160,13 +195,14 @@ module sample_reset_tb;
 
     for (k = 0; k < 6; k = k + 1)
       sample_reset(fall_phase[k], rise_phase[k]);
+    lost_mark_reset;
 
     if (status_overflow !== 1'b0) begin
       errors = errors + 1;
       $display("FAIL  status_overflow is %b", status_overflow);
     end
     if (errors == 0)
-      $display("PASS  %0d sample resets in traffic, %0d words taken in order, write side changed only at sample_clk edges", events, takes);
+      $display("PASS  %0d sample resets in traffic, one with a lost mark pending, %0d words taken in order, write side changed only at sample_clk edges", events, takes);
     else
       $display("FAIL  %0d errors", errors);
     $finish;
