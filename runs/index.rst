@@ -21,7 +21,11 @@ gives the base's figures. Records 27 to 29 hold the 130 MHz grade: record
 27 reads release 1.0's layout at 7.692 ns (its row gives that layout's
 worst slack on sign-off's extraction), record 28 the grade's first trials
 (its row gives trial 5, the grade as committed, on sign-off's timing
-checks), and record 29 the testbench's FIFO run at 7.692 ns.
+checks), and record 29 the testbench's FIFO run at 7.692 ns. Records 30 and 31 rebuild
+the base, the ECO revision and the derivative with the synchronous sample
+clear: record 30's row gives the base's second sign-off run, and record
+31's the derivative's loop on sign-off's extraction, since its sign-off
+run gave no figures before the machine's memory limit ended it.
 
 =========================== =========== ========= ========= ========= ========== ===== =============
 Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   area (um2)
@@ -55,6 +59,8 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 `27_fast_budget`_           reading     -0.945    n/a       n/a       n/a        n/a   n/a
 `28_fast_trials`_           sign-off    +0.085    0         +0.040    0          n/a   n/a
 `29_fast_fifo`_             bench       n/a       n/a       n/a       n/a        n/a   n/a
+`30_sample_clear`_          sign-off    +0.232    0         +0.042    0          0     1,561,957
+`31_compact_sample_clear`_  loop        +0.077    0         +0.040    0          0     n/a
 =========================== =========== ========= ========= ========= ========== ===== =============
 
 .. _01_first_place: 01_first_place.rst
@@ -86,3 +92,5 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 .. _27_fast_budget: 27_fast_budget.rst
 .. _28_fast_trials: 28_fast_trials.rst
 .. _29_fast_fifo: 29_fast_fifo.rst
+.. _30_sample_clear: 30_sample_clear.rst
+.. _31_compact_sample_clear: 31_compact_sample_clear.rst

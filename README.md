@@ -10,6 +10,54 @@ codeword. Two codewords are in flight while a third arrives. The block holds
 
 ![routed dill_det, base revision](runs/route_base.png)
 
+## Sample reset fix (in progress, not signed off)
+
+Releases 1.0 and 1.1 carry a defect of the sample FIFO (design review,
+row S1): a sample reset that fell near a `sample_clk` edge writing a word
+cleared the FIFO's input registers asynchronously, so the write pointer
+and entries, which have no reset, could take the write in part, and the
+core then replayed and lost words after the release. Since commit ca8162a
+the sample reset reaches those registers and the lost mark as a
+synchronous clear through a two-stage synchronizer in the sample domain
+(interface, section 6.1), in the production RTL and in the speed grade's.
+Ports, pins and the release latency are unchanged. `make sample-reset`
+(part of `make test`) failed on the RTL before the change and passes on
+it, and the testbench passes all twelve runs at 8.695 and 7.692 ns.
+
+The layouts with the fix are not signed off yet; `signoff/pending` lists
+what is open:
+
+- Base revision (record 30): rebuilt from the new netlist. Its first
+  sign-off run failed on one net at 1.219 ns against the 1.2 ns limit;
+  the base flow now ends with the loop stage at the base's own targets
+  (commit b6ecc6c), which mended it, and its second sign-off run ended
+  SIGNOFF PASS: setup +0.232 ns, hold +0.042 ns at 0.04 ns, no marker
+  of the kit's DRC deck, 27 of 30 mutants. The own clock
+  check fails: five SRAM clock pins of three macros have 1.261 to
+  1.275 ns of advance at slow, over the specification's 0.75 to 1.25 ns
+  window, though every SRAM path keeps positive slack.
+- ECO revision (record 30): the scripted ECO ran again on the new base,
+  in three rounds. Each left two pins of the gated clock net
+  `u_engine2.forward_clock` over the ECO's 0.9 ns transition limit on
+  estimated wires, since the rounds leave clock nets and the frozen tree
+  as they are.
+- Compact derivative (record 31): rebuilt from the new netlist. Sign-off's
+  clocks check fails one item: the first flop of scan chain 6 sits on a
+  late branch, 0.654 ns after the mean of the registers on port paths at
+  slow (0.5 ns allowed). Its sign-off run was ended by the machine's
+  memory limit before the DRC, rtl, mutants and record checks gave a
+  verdict; the other checks passed, as did its own checks and hand-off
+  views.
+
+The ECO revision needs no script or patch of release 1.0's ECO that the
+new base no longer takes: its rounds (`flow/dill_det/eco.tcl`) are repair
+steps on whatever database they are given, and ran again on the new base.
+
+Until these layouts are signed off, the signed-off layouts are those of
+releases 1.0 and 1.1 below, with the defect. The figures under "Targets
+and results", "State", "Worst paths" and "Floorplan" are of those
+releases.
+
 ## Release 1.0
 
 Release 1.0 is commit 7ecba23, and both revisions are signed off. One
@@ -18,7 +66,7 @@ ended SIGNOFF PASS for the base and for the ECO revision, and every own
 check, ECO budget check and hand-off check in it passed, each with its
 failing run. `signoff run --release` ended SIGNOFF PASS on both
 configurations on the same databases (record `runs/19_release_pass`).
-`signoff/pending` is empty.
+`signoff/pending` was empty at this release.
 
 ## Release 1.1
 
@@ -52,7 +100,7 @@ release-compact`) ended SIGNOFF PASS on the same database, 30 checks with
 the lock; at a release of over 10,000 cells sign-off leaves the kit's
 extra DRC rules out, which the normal run above ran (record 25). Release
 1.0 stays as it was, and its figures below are unchanged.
-`signoff/pending` is empty.
+`signoff/pending` was empty at this release.
 
 ![routed dill_det_compact, record 25](runs/route_compact.png)
 
@@ -64,10 +112,11 @@ full 40 Mb/s, in the production revision's die with the same pins, built
 to the production targets in its own flow (specification, section 9).
 It is not signed off yet, and `signoff/pending` lists what is open.
 
-- The grade's RTL is release 1.0's except the sample FIFO, which crosses
-  its read pointer one core cycle later, since the testbench's FIFO run
-  failed at 7.692 ns on release 1.0's RTL (record 29). The testbench
-  passes all twelve runs at 7.692 ns with it. The bench's throughput of
+- The grade's RTL is the production RTL except the sample FIFO, which
+  crosses its read pointer one core cycle later, since the testbench's
+  FIFO run failed at 7.692 ns on release 1.0's RTL (record 29). Both
+  carry the synchronous sample clear (section "Sample reset fix" above).
+  The testbench passes all twelve runs at 7.692 ns. The bench's throughput of
   40.52 Mb/s at 115 MHz and eight passes is 40.72 Mb/s at 130 MHz and
   nine passes.
 - Release 1.0's netlist built by the grade's flow at 7.692 ns passed
@@ -76,14 +125,16 @@ It is not signed off yet, and `signoff/pending` lists what is open.
   An exact loop shortening and a faster metric port were built, proved
   and measured (+0.382 ns after routing against -0.202 ns), and are not
   used, since the flow closes without them (commit 4dd7537).
-- The grade as committed (trial 5) ran to GDS and passed sign-off's
-  slack, clock and electrical checks at 7.692 ns: setup +0.085 ns, hold
-  +0.040 ns at 0.06 ns, no core pin over 0.9 ns (record 28). Its full
-  sign-off run, own checks, hand-off views and clean run are still to
-  come.
+- Trial 5, the grade before the synchronous sample clear, ran to GDS
+  and passed sign-off's slack, clock and electrical checks at 7.692 ns:
+  setup +0.085 ns, hold +0.040 ns at 0.06 ns, no core pin over 0.9 ns
+  (record 28). The grade has not been laid out since the clear; its
+  layout, full sign-off run, own checks, hand-off views and clean run
+  are still to come.
 - The grade keeps release 1.0's tree settings, with 0.829 ns of register
   spread at slow. A balanced tree was tried and not used (record 28).
-- Release 1.0's netlist keeps its MD5 (`make synth-digest`, in CI).
+- The grade's files leave the production netlist as it is (`make
+  synth-digest`, in CI).
 
 ## Targets and results
 
