@@ -221,4 +221,42 @@ u_engine2.forward_clock is left as it is: not a signal net with one cell
 driver``), and which the ECO must not change, since its tree is frozen.
 The base's 1.2 ns limit does not see them.
 
-The ECO revision's fill, GDS and sign-off run followed in the same clone, and had not ended when this record was written.
+The ECO revision's fill and GDS followed, and ``signoff run
+signoff/dill_det_eco.toml -j 6 --record`` from about 15:50. Its
+electrical check failed, 17 of 19 items, on that net at slow::
+
+    clkbuf_0_u_engine2.forward_clock/A      0.900000    1.328290   -0.428290 (VIOLATED)
+    u_engine2.u_forward_gate.u_cell/GCLK    0.900000    1.321507   -0.421507 (VIOLATED)
+
+The same pin read 1.198 ns in the base's run above, 0.002 ns under the
+base's 1.2 ns limit; it is the worst pin that the base's loop counted
+(``worst 1.200 ns``). The gate cell (``sg13g2_slgcp_1``) drives the net to
+the root buffer of engine 2's forward branch alone, and the ECO's edits
+around it raised its transition by 0.13 ns on sign-off's extraction while
+the frozen check found the tree's cells and places unchanged. The net is
+the tree stage's to mend: a buffer at the gate's output, or the branch's
+root buffer placed beside the gate. Every other check passed, frozen
+among them (6 of 6), and the run ended::
+
+    PASS  mutants      2 of 2 items passed, 2190 s
+    PASS  rtl          7 of 7 items passed, 2246 s
+    PASS  drc          3 of 3 items passed, 3014 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL dill_det_eco (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+
+Its figures: setup +0.234 ns, hold +0.016 ns at 0.06 ns, no DRC marker,
+96,640 placed cells, 27 of 30 mutants and 17 of 20 in control logic, the
+same survivors as the base's run. Since the revision is not signed off,
+its figures do not replace the ECO's rows of ``runs/signoff.csv``.
+
+The ECO's budget checks then passed, with their failing run failing on
+every check as it must::
+
+    eco_check: cells   96518 standard cells in the base, 122 added, 0 removed, 31 resized, 0 moved: 153 touched (0.16%, at most 3860)
+    eco_check: hold    1881 hold buffers, 30716.0 um2 of 1564063.6 um2 (1.96%, at most 10%); the ECO added 47, 767.5 um2
+    eco_check: macros  16 macros, 0 moved, turned, swapped, added or removed
+    check_eco: passed
+    check_eco_fault: every check fails on the damaged copy, as it must
+
+The hand-off views of both revisions were being built when this record
+was written; their result is not part of it.

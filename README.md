@@ -37,10 +37,13 @@ what is open:
   1.275 ns of advance at slow, over the specification's 0.75 to 1.25 ns
   window, though every SRAM path keeps positive slack.
 - ECO revision (record 30): the scripted ECO ran again on the new base,
-  in three rounds. Each left two pins of the gated clock net
-  `u_engine2.forward_clock` over the ECO's 0.9 ns transition limit on
-  estimated wires, since the rounds leave clock nets and the frozen tree
-  as they are.
+  in three rounds. Its sign-off run fails the electrical check on the
+  gated clock net `u_engine2.forward_clock`, 1.328 ns against 0.9 ns at
+  slow (1.198 ns in the base, under its 1.2 ns limit), which the rounds
+  and the frozen tree leave as they are; the base's tree must drive that
+  net harder. Its 29 other checks passed (setup +0.234 ns, hold
+  +0.016 ns at 0.06 ns, no DRC marker), and so did the ECO's budget
+  checks (153 instances touched, 0.16%).
 - Compact derivative (record 31): rebuilt from the new netlist. Sign-off's
   clocks check fails one item: the first flop of scan chain 6 sits on a
   late branch, 0.654 ns after the mean of the registers on port paths at
