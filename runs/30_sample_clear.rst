@@ -258,5 +258,11 @@ every check as it must::
     check_eco: passed
     check_eco_fault: every check fails on the damaged copy, as it must
 
-The hand-off views of both revisions were being built when this record
-was written; their result is not part of it.
+``make -k handoff handoff-check handoff-check-fault REVISION="base eco"``
+then built the GDS, LEF, Liberty, SPEF, netlists and SDC of both
+revisions, and the port check passed on both, its corrupted copies
+failing::
+
+    check_ports: PASS, 156 port bits in build/handoff/base
+    check_ports: PASS, 156 port bits in build/handoff/eco
+    handoff fault: every corrupted copy fails, as it must
