@@ -13,9 +13,7 @@ SDC         := $(wildcard constraints/*.sdc) $(wildcard constraints/compact/*.sd
 SETUP       := flow/dill_det/setup.tcl $(BLOCK)/setup.tcl
 PLAN        := flow/dill_det/floorplan.tcl $(BLOCK)/floorplan.tcl
 SYNTH_FROM  := build/dill_det/1_synth.v
-LOOP_ROUNDS := 1 2 3
-FINAL_AFTER := loop
-FINAL_FROM  := loop_$(lastword $(LOOP_ROUNDS))
+# The loop's rounds read the block's eco_sdc, not the base's LOOP_SDC.
 LOOP_SDC    :=
 
 include flow/Makefile

@@ -13,9 +13,7 @@ CONFIG      := signoff/dill_det_fast.toml signoff/dill_det_fast.limits.toml
 SDC         := $(wildcard constraints/*.sdc) $(wildcard constraints/fast/*.sdc)
 SETUP       := flow/dill_det/setup.tcl $(BLOCK)/setup.tcl
 PLAN        := flow/dill_det/floorplan.tcl $(BLOCK)/floorplan.tcl
-LOOP_ROUNDS := 1 2 3
-FINAL_AFTER := loop
-FINAL_FROM  := loop_$(lastword $(LOOP_ROUNDS))
+# The loop's rounds read the block's eco_sdc, not the base's LOOP_SDC.
 LOOP_SDC    :=
 
 include flow/Makefile
