@@ -147,6 +147,14 @@ Digests of the final views (the GDS by ``flow/lib/gds_digest.py``):
 ``88dc9a73be34c2ce1aeef579015de168``, GDS digest
 ``1f3f50b5c8e0ca04f13c2ecf5fdf1083``.
 
+This database was built at commit ca8162a. Two later commits change
+inputs of its stages: ``doc/interface.rst`` (445c6c8), read by the
+floorplan stage, and ``flow/lib/eco_round.tcl`` (b6ecc6c, the base's
+``ECO_SDC``), read by the loop rounds. Neither stage was run again for
+the derivative. The base's floorplan stage, run again after the first,
+wrote the same database; the loop rounds read ``ECO_SDC`` only when it is
+set, which the derivative's flow does not do.
+
 The derivative with the synchronous sample clear is therefore not signed
 off: the clocks item above fails, and the DRC, rtl, mutants and record
 checks have not given a verdict on this database.

@@ -50,7 +50,8 @@ what is open:
   slow (0.5 ns allowed). Its sign-off run was ended by the machine's
   memory limit before the DRC, rtl, mutants and record checks gave a
   verdict; the other checks passed, as did its own checks and hand-off
-  views.
+  views. Its database was built at commit ca8162a; its floorplan and loop
+  stages, whose inputs later commits changed, were not run again.
 
 The ECO revision needs no script or patch of release 1.0's ECO that the
 new base no longer takes: its rounds (`flow/dill_det/eco.tcl`) are repair
