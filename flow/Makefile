@@ -65,7 +65,7 @@ place: gplace
 
 cts: $(call after,place)
 	@$(STAGE) cts $(BUILD)/5_cts.odb \
-	  -- $(BUILD)/4_place.odb $(COMMON) $(LIB)/cts.tcl $(LIB)/scan.tcl $(BLOCK)/clock.tcl $(LIB)/clock_tree.tcl $(LIB)/loops.tcl \
+	  -- $(BUILD)/4_place.odb $(COMMON) $(LIB)/cts.tcl $(LIB)/scan.tcl $(BLOCK)/clock.tcl $(LIB)/clock_tree.tcl $(LIB)/gated_lag.tcl $(LIB)/loops.tcl \
 	  -- $(OPENROAD) $(LIB)/cts.tcl
 	@$(MAKE) --no-print-directory -f $(SELF) reports ALONE=1 REPORT_STAGE=5_cts REPORT_PARASITICS=placement
 

@@ -11,10 +11,14 @@ set clock_root_cell  sg13g2_buf_16
 set leaf_cluster     8
 set buffer_distance  100.0
 
-# The SRAM clock pins are clocked this much ahead of the registers at the
-# slow corner: 1.08 ns data hold, plus 0.06 ns of uncertainty and OCV, less
-# 0.32 ns of flop clock to output, rounded up.
-set sram_advance     1.0
+# The SRAM clock pins are clocked about 1.0 ns ahead of the registers at
+# the slow corner on sign-off's extraction: 1.08 ns data hold, plus 0.06 ns
+# of uncertainty and OCV, less 0.32 ns of flop clock to output, rounded
+# up. The tree stage works on the placement estimate, whose SRAM branches
+# came out slower than extracted: on record 30's layout each SRAM's
+# extracted advance was 0.12 to 0.22 ns above the estimate, so the
+# estimate aims lower.
+set sram_advance     0.95
 
 # Delay of the SRAM's own branch buffer and its wire, which come after the
 # tree net. It was measured at 0.2 to 0.5 ns, and the tree's levels leave
@@ -25,8 +29,10 @@ set branch_delay     0.35
 # distance to the chosen net, so an SRAM whose advance falls outside this
 # window is moved to the net whose arrival, plus the branch delay just
 # measured, comes nearest the target. The flow's own clock check allows
-# 0.75 to 1.25 ns on the extracted route, and the extracted advance came
-# out up to 0.15 ns above the estimate.
-set trim_window {0.85 1.10}
+# 0.75 to 1.25 ns on the extracted route. With the estimate 0.12 to 0.22 ns
+# low (record 30), less the 0.05 ns that the register mean loses with the
+# clock gates beside their registers (clock_tree.tcl), this window gives
+# about 0.97 to 1.17 ns extracted.
+set trim_window {0.90 1.00}
 
 source flow/lib/clock_tree.tcl

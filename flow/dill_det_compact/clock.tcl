@@ -26,4 +26,9 @@ set branch_delay     0.35
 # estimate on the base.
 set trim_window {1.00 1.25}
 
+# Gated branches are delayed until they come within this much of the
+# ungated registers' mean arrival (flow/lib/gated_lag.tcl), which brings
+# the register mean near the ungated registers on port paths.
+set gated_lag        0.03
+
 source flow/lib/clock_tree.tcl

@@ -4,7 +4,7 @@
 
 # Sourced by a block's clock.tcl, which sets clock_buffers,
 # clock_root_cell, leaf_cluster, buffer_distance, sram_advance,
-# branch_delay and trim_window.
+# branch_delay and trim_window, and may set gated_lag.
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins off the register tree
@@ -24,6 +24,55 @@ foreach inst [macro_insts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates at their registers
+# ----------------------------------------------------------------------------
+
+# The tree builder puts a gated net's root buffer at the centre of the
+# gate's registers and leaves the gate where placement put it, and the
+# kit's clock gates come in one drive strength. On record 30's layout
+# engine 2's forward gate stood 290 um from its root buffer: on sign-off's
+# extraction that wire reached 1.08 ns of slew and the gate 0.9 ns of
+# delay at slow, against 0.41 ns of slew on the placement estimate that
+# the builder balances with, so its 428 registers came 0.6 ns after the
+# register mean. A gate more than gate_distance from the centre of its
+# sinks' box is moved there (or to the nearest free site) before the trees
+# are built; its enable wire grows instead, and timing repair sees it.
+set gate_distance 50.0
+set gates_moved 0
+foreach inst [[block] getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set box ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {$box eq ""} {
+      set box [list $x $y $x $y]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    }
+  }
+  if {$box eq ""} continue
+  lassign $box x0 y0 x1 y1
+  set centre_x [expr {($x0 + $x1) / 2}]
+  set centre_y [expr {($y0 + $y1) / 2}]
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  if {$distance <= [dbu $gate_distance]} continue
+  $inst setLocation $centre_x $centre_y
+  $inst setPlacementStatus PLACED
+  incr gates_moved
+  puts [format "clock: gate %-40s moved %.0f um to the centre of its %d sinks" \
+    [$inst getName] [microns $distance] [expr {[llength [$net getITerms]] - 1}]]
+}
+puts "clock: $gates_moved clock gates moved to their sinks"
+if {$gates_moved} {
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
 # Register trees, one per clock
 # ----------------------------------------------------------------------------
 
@@ -37,6 +86,44 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Root buffers beside their clock gates
+# ----------------------------------------------------------------------------
+
+# The builder's root buffer of a gated net sits where its obstruction-aware
+# tree starts, which can be across an SRAM from the gate: 283 um away for
+# engine 2's forward gate even with the gate moved to its registers. Each
+# root buffer that is more than gate_distance from its gate is moved beside
+# it, so that the single-strength gate drives a short wire and the root's
+# strong buffer drives the long ones.
+set roots_moved 0
+foreach inst [[block] getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} continue
+  set root [lindex $loads 0]
+  lassign [$inst getLocation] x y
+  lassign [$root getLocation] root_x root_y
+  set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+  if {$distance <= [dbu $gate_distance]} continue
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  incr roots_moved
+  puts [format "clock: root %-40s moved %.0f um to its gate" [$root getName] [microns $distance]]
+}
+puts "clock: $roots_moved root buffers moved to their clock gates"
+if {$roots_moved} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Sinks on branch nets
@@ -130,6 +217,17 @@ foreach iterm $stray_pins {
 }
 puts "clock: [llength $stray_pins] registers on branch nets moved to leaf nets"
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Gated branches against the ungated registers
+# ----------------------------------------------------------------------------
+
+# A block whose clock.tcl sets gated_lag delays its gated branches
+# towards the ungated registers (flow/lib/gated_lag.tcl gives the reason).
+if {[info exists gated_lag]} {
+  source flow/lib/gated_lag.tcl
+  delay_gated_branches clk $gated_lag [lindex $clock_buffers 0]
+}
 
 # ----------------------------------------------------------------------------
 # Early SRAM branch
@@ -253,7 +351,7 @@ estimate_parasitics -placement
 # gives the reason for its bounds) is moved to the tree net whose arrival,
 # plus the branch delay just measured, comes nearest the target.
 set branch_net [dict create {*}$choices]
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   sta::find_timing -full_update
   set moves {}
   dict for {inst net} $branch_net {
