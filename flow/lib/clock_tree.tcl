@@ -161,6 +161,16 @@ proc is_register {inst} {
   return [string match sg13g2_*df* [[$inst getMaster] getName]]
 }
 
+# Latest rising clock arrival at a pin, in ns
+proc pin_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set latest 0.0
+  dict for {key seconds} [::clock_arrival::edges $vertex rise max] {
+    set latest [expr {max($latest, $seconds * 1e9)}]
+  }
+  return $latest
+}
+
 set leaf_nets {}
 set stray_pins {}
 foreach net [[block] getNets] {
@@ -264,16 +274,6 @@ proc tree_nets {clock} {
     lappend nets $net
   }
   return $nets
-}
-
-# Latest rising clock arrival at a pin, in ns
-proc pin_arrival {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set latest 0.0
-  dict for {key seconds} [::clock_arrival::edges $vertex rise max] {
-    set latest [expr {max($latest, $seconds * 1e9)}]
-  }
-  return $latest
 }
 
 proc net_arrival {net} {
