@@ -448,6 +448,17 @@ the tree builder leaves on an upper branch net is moved to the nearest leaf
 net of the same source, since branch nets run hundreds of microns and
 detour round the SRAM strips.
 
+The kit's clock gate comes in one drive strength, so each gate drives a
+short wire. Before the trees are built, a gate that stands more than
+50 um from the centre of its registers' box is moved there (or to the
+nearest free site); after them, a gated branch's root buffer that stands
+more than 50 um from its gate is moved beside it. Without this, engine 2's
+forward gate on the base of record 30 drove 290 um of wire to its root
+buffer, across an SRAM field. On sign-off's extraction that net reached
+1.08 ns of slew at slow, against 0.41 ns on the placement estimate that
+the tree builder balances with, and its 428 registers came 0.6 ns after
+the register mean.
+
 Every flip-flop is a scan flip-flop. There are eight chains in the ``clk``
 domain of near-equal length and one in the ``sample_clk`` domain, so no
 chain crosses a clock domain, and no chain ends on the first stage of a
@@ -494,10 +505,14 @@ micron, the layer that carries most of the routed tree. With the
 platform's generic clock values the estimate put the register latency
 0.41 ns, and the SRAM branches up to 0.81 ns, above their extracted route
 at the slow corner, so the SRAM advance came out 0.44 ns larger than
-trimmed. With Metal4's values each SRAM's advance came within 0.15 ns of
-the extracted one. The trim after the tree therefore keeps every SRAM
-between 0.85 and 1.10 ns of advance on estimated wires, inside the window
-of section 6 on the extracted route.
+trimmed. With Metal4's values the extracted advance lies above the
+estimate: by up to 0.15 ns on release 1.0, by 0.12 to 0.22 ns on record
+30, where five clock pins passed the window's high end, and by 0.004 to
+0.178 ns on record 32. The tree stage therefore builds the SRAM branches
+for 0.95 ns of advance on estimated wires and trims them, in up to three
+rounds, towards 0.90 to 1.00 ns. On record 32 the estimate read 0.878 to
+1.044 ns after the trim, and the extracted route 0.888 to 1.180 ns,
+inside the window of section 6.
 
 8. Compact derivative
 =====================
@@ -741,6 +756,23 @@ SRAM is trimmed to 1.00 to 1.25 ns on estimated wires, 0.05 ns inside the
 low end and 0.15 ns inside the high end, because on release 1.0 the
 extracted advance came out up to 0.15 ns above the estimate (section
 7.3).
+
+The derivative also delays its gated branches to the ungated registers
+(``gated_lag`` in its clock settings, ``flow/lib/gated_lag.tcl``). After
+the trees are built, buffers go in one at a time between a clock gate and
+its branch's root buffer until the branch's mean arrival on estimated
+wires comes within 0.03 ns of the ungated registers' mean, or passes it.
+Sign-off's port skew item allows each register on a port path 0.5 ns
+from the mean clock arrival at slow, in functional mode, and the first
+flops of the scan chains, which the scan input ports feed, are among
+those registers. Without the delay, the 8,160 gated registers came
+0.46 ns before the 2,369 ungated ones on the estimate of record 31's tree
+stage, so the mean lay among the gated registers, and on that record's
+extraction the first flop of scan chain 6
+(``u_engine2.u_alpha_ram.b_dout[9]``, an ungated register) came 0.654 ns
+after the mean. On record 33's tree stage, 94 buffers put the 44 gated
+branches' means at 2.684 to 2.780 ns against the 2,369 ungated registers'
+2.712 ns.
 
 8.7 Hold buffers
 ----------------

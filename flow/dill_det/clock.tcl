@@ -29,10 +29,9 @@ set branch_delay     0.35
 # distance to the chosen net, so an SRAM whose advance falls outside this
 # window is moved to the net whose arrival, plus the branch delay just
 # measured, comes nearest the target. The flow's own clock check allows
-# 0.75 to 1.25 ns on the extracted route. With the estimate 0.12 to 0.22 ns
-# low (record 30), less the 0.05 ns that the register mean loses with the
-# clock gates beside their registers (clock_tree.tcl), this window gives
-# about 0.97 to 1.17 ns extracted.
+# 0.75 to 1.25 ns on the extracted route, which came out 0.12 to 0.22 ns
+# above the estimate on record 30 and 0.004 to 0.178 ns above it on
+# record 32, where this window gave 0.888 to 1.180 ns extracted.
 set trim_window {0.90 1.00}
 
 source flow/lib/clock_tree.tcl
