@@ -34,4 +34,8 @@ set branch_delay     0.35
 # record 32, where this window gave 0.888 to 1.180 ns extracted.
 set trim_window {0.90 1.00}
 
+# Moved clock gates and root buffers keep their places while the cells
+# around them are legalized (flow/lib/clock_tree.tcl).
+set hold_moved_cells 1
+
 source flow/lib/clock_tree.tcl

@@ -38,7 +38,71 @@ foreach inst [macro_insts] {
 # sinks' box is moved there (or to the nearest free site) before the trees
 # are built; its enable wire grows instead, and timing repair sees it.
 set gate_distance 50.0
+
+# Legalization moves a cell set down in a full region to the nearest free
+# site, which can be far, and a gate's target often lies on an SRAM that
+# its registers surround: on record 32's base, engine 2's forward gate and
+# its root buffer were legalized 283 um apart, on either side of an SRAM,
+# and the gate drove that wire at 1.05 ns of slew on sign-off's
+# extraction. Where the block's clock.tcl sets hold_moved_cells, a moved
+# cell is put at the nearest point of a row that holds its whole width, on
+# the site grid, and kept FIRM while detailed_placement moves the cells
+# around it.
+set held_boxes {}
+proc hold_in_place {inst x y} {
+  global hold_moved_cells held_boxes
+  if {![info exists hold_moved_cells] || !$hold_moved_cells} {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return 0
+  }
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    if {[$box xMax] - [$box xMin] < $width} continue
+    set snapped [expr {$origin_x + round(double($x - $origin_x) / $site_width) * $site_width}]
+    set snapped [expr {max($snapped, [$box xMin])}]
+    set snapped [expr {min($snapped, $origin_x + (([$box xMax] - $width - $origin_x) / $site_width) * $site_width)}]
+    set overlap 0
+    foreach held $held_boxes {
+      lassign $held held_x0 held_y0 held_x1 held_y1
+      if {$snapped < $held_x1 && $snapped + $width > $held_x0 && $origin_y < $held_y1 && $origin_y + [$box dy] > $held_y0} {
+        set overlap 1
+      }
+    }
+    if {$overlap} continue
+    set cost [expr {abs($origin_y - $y) + abs($snapped - $x)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $snapped $origin_y [$row getOrient] [$box dy]]
+    }
+  }
+  if {$best eq ""} {
+    error "hold_in_place: no row holds [$inst getName]"
+  }
+  lassign $best cost snapped_x snapped_y orient row_height
+  lappend held_boxes [list $snapped_x $snapped_y [expr {$snapped_x + $width}] [expr {$snapped_y + $row_height}]]
+  $inst setOrient $orient
+  $inst setLocation $snapped_x $snapped_y
+  $inst setPlacementStatus FIRM
+  puts [format "clock: %-40s held at %.2f %.2f, %.0f um from its target" [$inst getName] \
+    [microns $snapped_x] [microns $snapped_y] [microns $cost]]
+  return 1
+}
+
+# Cells held FIRM for a legalization are placed again afterwards.
+proc release_held {insts} {
+  global held_boxes
+  foreach inst $insts {
+    $inst setPlacementStatus PLACED
+  }
+  set held_boxes {}
+}
+
 set gates_moved 0
+set held_gates {}
 foreach inst [[block] getInsts] {
   if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
@@ -61,8 +125,9 @@ foreach inst [[block] getInsts] {
   lassign [$inst getLocation] x y
   set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
   if {$distance <= [dbu $gate_distance]} continue
-  $inst setLocation $centre_x $centre_y
-  $inst setPlacementStatus PLACED
+  if {[hold_in_place $inst $centre_x $centre_y]} {
+    lappend held_gates $inst
+  }
   incr gates_moved
   puts [format "clock: gate %-40s moved %.0f um to the centre of its %d sinks" \
     [$inst getName] [microns $distance] [expr {[llength [$net getITerms]] - 1}]]
@@ -70,6 +135,7 @@ foreach inst [[block] getInsts] {
 puts "clock: $gates_moved clock gates moved to their sinks"
 if {$gates_moved} {
   detailed_placement
+  release_held $held_gates
 }
 
 # ----------------------------------------------------------------------------
@@ -98,6 +164,7 @@ estimate_parasitics -placement
 # it, so that the single-strength gate drives a short wire and the root's
 # strong buffer drives the long ones.
 set roots_moved 0
+set held_roots {}
 foreach inst [[block] getInsts] {
   if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
@@ -114,15 +181,39 @@ foreach inst [[block] getInsts] {
   lassign [$root getLocation] root_x root_y
   set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
   if {$distance <= [dbu $gate_distance]} continue
-  $root setLocation $x $y
-  $root setPlacementStatus PLACED
+  set target_x $x
+  if {[info exists hold_moved_cells] && $hold_moved_cells} {
+    set target_x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+  if {[hold_in_place $root $target_x $y]} {
+    lappend held_roots $root
+  }
   incr roots_moved
   puts [format "clock: root %-40s moved %.0f um to its gate" [$root getName] [microns $distance]]
 }
 puts "clock: $roots_moved root buffers moved to their clock gates"
 if {$roots_moved} {
   detailed_placement
+  release_held $held_roots
   estimate_parasitics -placement
+}
+
+# Each gate's distance to its root buffer after legalization
+foreach inst [[block] getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set root [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$root getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    lassign [$root getLocation] root_x root_y
+    set distance [microns [expr {abs($x - $root_x) + abs($y - $root_y)}]]
+    if {$distance > $gate_distance} {
+      puts [format "clock: root %-40s stands %.0f um from its gate after legalization" [$root getName] $distance]
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
