@@ -7,7 +7,7 @@ FLOW    := $(MAKE) --no-print-directory -f flow/Makefile
 
 .PHONY: test goals synth floorplan gplace place cts grt route final gds checks check-floorplan check-floorplan-fault \
         signoff-early signoff release check-clocks check-clocks-fault scan-shift scan-shift-fault reset-x reset-x-netlist reset-x-fault \
-        rtl-equiv rtl-equiv-fault clock-gates clock-gates-fault own-checks sample-reset sample-reset-fault
+        rtl-equiv rtl-equiv-fault clock-gates clock-gates-fault own-checks sample-reset sample-reset-fault port-skew
 
 test: sample-reset sample-reset-fault
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
@@ -118,6 +118,14 @@ clock-gates-fault:
 
 own-checks: reset-x reset-x-netlist reset-x-fault check-floorplan check-floorplan-fault check-clocks check-clocks-fault \
             scan-shift scan-shift-fault rtl-equiv rtl-equiv-fault clock-gates clock-gates-fault
+
+# Clock arrival of the clk registers on port paths on the global route's
+# estimate: a report for judging a clock tree before detailed routing.
+# Sign-off's port skew item is the check.
+port-skew: grt
+	@PORT_DESIGN=build/dill_det/6_grt.odb openroad -exit -no_init flow/lib/port_skew.tcl >build/dill_det/reports/port_skew.txt 2>&1 \
+	  || { tail -n 5 build/dill_det/reports/port_skew.txt; exit 1; }
+	@grep '^port_skew' build/dill_det/reports/port_skew.txt
 
 signoff-early: place
 	$(SIGNOFF) --early build/dill_det/4_place.odb
