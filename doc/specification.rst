@@ -457,7 +457,12 @@ forward gate on the base of record 30 drove 290 um of wire to its root
 buffer, across an SRAM field. On sign-off's extraction that net reached
 1.08 ns of slew at slow, against 0.41 ns on the placement estimate that
 the tree builder balances with, and its 428 registers came 0.6 ns after
-the register mean.
+the register mean. The legalization after such a move can still carry a
+cell far off in a full region: on record 32's base it left that gate and
+its root 283 um apart, on either side of two SRAMs. The base therefore
+puts each moved cell at the nearest point of a row with room for it and
+holds it there while the cells around it are legalized; on record 32's
+trial tree the gate and its root stood 28.6 um apart.
 
 Every flip-flop is a scan flip-flop. There are eight chains in the ``clk``
 domain of near-equal length and one in the ``sample_clk`` domain, so no
