@@ -25,7 +25,11 @@ checks), and record 29 the testbench's FIFO run at 7.692 ns. Records 30 and 31 r
 the base, the ECO revision and the derivative with the synchronous sample
 clear: record 30's row gives the base's second sign-off run, and record
 31's the derivative's loop on sign-off's extraction, since its sign-off
-run gave no figures before the machine's memory limit ended it.
+run gave no figures before the machine's memory limit ended it. Record
+32 rebuilds the base and the ECO revision with the clock gates at their
+registers; its row gives the base's sign-off run, which failed two items.
+Record 33 rebuilds the derivative with its gated branches delayed and
+signs it off; its row gives its sign-off run.
 
 =========================== =========== ========= ========= ========= ========== ===== =============
 Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   area (um2)
@@ -61,6 +65,8 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 `29_fast_fifo`_             bench       n/a       n/a       n/a       n/a        n/a   n/a
 `30_sample_clear`_          sign-off    +0.232    0         +0.042    0          0     1,561,957
 `31_compact_sample_clear`_  loop        +0.077    0         +0.040    0          0     n/a
+`32_gates_at_registers`_    sign-off    +0.230    0         +0.040    0          0     1,562,182
+`33_compact_gated_lag`_     sign-off    +0.706    0         +0.043    0          0     1,570,155
 =========================== =========== ========= ========= ========= ========== ===== =============
 
 .. _01_first_place: 01_first_place.rst
@@ -94,3 +100,5 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 .. _29_fast_fifo: 29_fast_fifo.rst
 .. _30_sample_clear: 30_sample_clear.rst
 .. _31_compact_sample_clear: 31_compact_sample_clear.rst
+.. _32_gates_at_registers: 32_gates_at_registers.rst
+.. _33_compact_gated_lag: 33_compact_gated_lag.rst

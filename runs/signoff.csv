@@ -16,19 +16,19 @@ dill_det,timed_endpoints,48307
 dill_det,wire_length_um,5.7919e+06
 dill_det_compact,bench_pass_cycles,624
 dill_det_compact,bench_throughput_mbps,40.52
-dill_det_compact,cell_area_um2,1.57812e+06
+dill_det_compact,cell_area_um2,1.57015e+06
 dill_det_compact,core_area_um2,4.86085e+06
 dill_det_compact,die_area_um2,4.95976e+06
-dill_det_compact,excepted_endpoints,136
+dill_det_compact,excepted_endpoints,134
 dill_det_compact,exceptions,14
-dill_det_compact,hold_slack_ns,0.037695
+dill_det_compact,hold_slack_ns,0.043116
 dill_det_compact,max_delays_ns,21.695
 dill_det_compact,period_ns,8.695
-dill_det_compact,power_mw,105.811
-dill_det_compact,setup_slack_ns,0.321716
-dill_det_compact,synth_cells,77027
-dill_det_compact,timed_endpoints,48331
-dill_det_compact,wire_length_um,5.72015e+06
+dill_det_compact,power_mw,105.412
+dill_det_compact,setup_slack_ns,0.705656
+dill_det_compact,synth_cells,76992
+dill_det_compact,timed_endpoints,48307
+dill_det_compact,wire_length_um,5.69175e+06
 dill_det_eco,bench_pass_cycles,624
 dill_det_eco,bench_throughput_mbps,40.52
 dill_det_eco,cell_area_um2,1.55846e+06
