@@ -172,8 +172,12 @@ with their failing run failing on every check::
     check_eco_fault: every check fails on the damaged copy, as it must
 
 ``make -k handoff handoff-check handoff-check-fault REVISION="base eco"``
-built the hand-off views of both; the base's port check passed
-(``check_ports: PASS, 156 port bits in build/handoff/base``).
+built the hand-off views of both, and the port check passed on both, its
+corrupted copies failing::
+
+    check_ports: PASS, 156 port bits in build/handoff/base
+    check_ports: PASS, 156 port bits in build/handoff/eco
+    handoff fault: every corrupted copy fails, as it must
 
 Trial: moved cells held in place
 --------------------------------
