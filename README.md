@@ -29,10 +29,11 @@ revisions are not yet, and `signoff/pending` lists what is open:
 
 - Compact derivative (record 33): rebuilt at commit 386c7c5 from the new
   netlist, with its gated clock branches delayed to its ungated registers
-  (specification, section 8.6). Its sign-off run ended SIGNOFF PASS
-  (its second run, at commit 236f485, on the database built at 386c7c5): setup +0.706 ns, hold +0.043 ns at 0.06 ns, no core pin
-  over 0.9 ns, port skew 0.257 ns against 0.5 ns, no marker of the kit's DRC
-  deck. Its own checks (SRAM advance 1.125 to 1.354 ns at slow and 0.498
+  (specification, section 8.6). Its second sign-off run, at commit
+  236f485 on that database, ended SIGNOFF PASS: setup +0.706 ns, hold
+  +0.043 ns at 0.06 ns, no core pin over 0.9 ns, port skew 0.257 ns
+  against 0.5 ns, no marker of the kit's DRC deck (the first run failed
+  only on the pending row that this layout made stale). Its own checks (SRAM advance 1.125 to 1.354 ns at slow and 0.498
   to 0.615 ns at fast, scan shift, four-state reset, floorplan, hold
   share) and its hand-off views passed, each with its failing run.
 - Base revision (record 32): rebuilt at commit 386c7c5 with the clock
