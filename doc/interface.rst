@@ -85,8 +85,9 @@ that arrive in it: the rising edges of ``sample_clk`` between the last
 rising edge of ``clk`` before the stop and the first one after it. At the
 full input rate, a stop of at most four words never overflows the FIFO at
 115 MHz and one of six or more always does; at 130 MHz (the speed grade)
-the figures are three and five. A stop of five words at 115 MHz, or of four
-at 130 MHz, overflows it or not depending on the phase of the restart. A
+the figures are three and six. A stop of five words at 115 MHz, or of four
+or five at 130 MHz, overflows it or not depending on the phases of the stop
+and the restart. A
 word that finds the FIFO full is lost. The next word that is stored carries a lost mark, and on reading
 it the core sets ``status_overflow`` and drops the codeword being received,
 if any. The marked word itself is then handled as usual, so a marked

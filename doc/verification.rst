@@ -95,7 +95,10 @@ at the full input rate and counts, for each number of words that arrive
 during a stop, the stops that lost a word: at 115 MHz none of up to four
 words, 174 of 200 at five and all from six on; at 130 MHz none of up to
 three words, 75 of 200 at four and all from five on (interface, section
-3.1). ``tests/pass_latency/run.sh`` binds a monitor into the testbench and
+3.1). Its stops begin at the first ``clk`` edge after a ``sample_clk``
+edge, so at 130 MHz no stop begins with a ``sample_clk`` edge less than
+4.8 ns after the last ``clk`` edge, and its "all from five on" is not the
+figure for every phase. ``tests/pass_latency/run.sh`` binds a monitor into the testbench and
 prints the port latencies of each pass start in the workload, order and
 random runs (specification, section 3.5).
 
