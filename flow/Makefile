@@ -24,6 +24,9 @@ SDC      ?= $(wildcard constraints/*.sdc)
 SETUP    ?= $(BLOCK)/setup.tcl
 PLAN     ?= $(BLOCK)/floorplan.tcl
 PLACE_FIX := $(wildcard $(BLOCK)/global_place.tcl)
+SRAM_PINS := $(wildcard $(BLOCK)/sram_pins.tcl)
+# A block's global_route.tcl and the library files it sources
+GRT_FIX   := $(if $(wildcard $(BLOCK)/global_route.tcl),$(BLOCK)/global_route.tcl $(LIB)/port_registers.tcl $(LIB)/clock_procs.tcl)
 COMMON   := $(SETUP) $(LIB)/common.tcl $(SDC)
 
 .PHONY: synth floorplan gplace place cts grt route repair final gds reports checks check-floorplan check-floorplan-fault congestion
@@ -65,13 +68,13 @@ place: gplace
 
 cts: $(call after,place)
 	@$(STAGE) cts $(BUILD)/5_cts.odb \
-	  -- $(BUILD)/4_place.odb $(COMMON) $(LIB)/cts.tcl $(LIB)/scan.tcl $(BLOCK)/clock.tcl $(LIB)/clock_tree.tcl $(LIB)/gated_lag.tcl $(LIB)/loops.tcl \
+	  -- $(BUILD)/4_place.odb $(COMMON) $(LIB)/cts.tcl $(LIB)/scan.tcl $(BLOCK)/clock.tcl $(LIB)/clock_tree.tcl $(LIB)/clock_procs.tcl $(LIB)/gated_lag.tcl $(LIB)/loops.tcl \
 	  -- $(OPENROAD) $(LIB)/cts.tcl
 	@$(MAKE) --no-print-directory -f $(SELF) reports ALONE=1 REPORT_STAGE=5_cts REPORT_PARASITICS=placement
 
 grt: $(call after,cts)
 	@$(STAGE) grt $(BUILD)/6_grt.odb \
-	  -- $(BUILD)/5_cts.odb $(COMMON) $(LIB)/global_route.tcl $(LIB)/loops.tcl \
+	  -- $(BUILD)/5_cts.odb $(COMMON) $(LIB)/global_route.tcl $(LIB)/loops.tcl $(GRT_FIX) \
 	  -- $(OPENROAD) $(LIB)/global_route.tcl
 	@$(MAKE) --no-print-directory -f $(SELF) reports ALONE=1 REPORT_STAGE=6_grt REPORT_PARASITICS=global_routing
 
@@ -90,14 +93,14 @@ repair: $(call after,route)
 	  -- $(LIB)/route_parasitics.sh 7_route $(BUILD)/route_spef_1
 	@REPAIR_START=7_route REPAIR_RESULT=7_repair_1 REPAIR_SPEF_DIR=$(BUILD)/route_spef_1 \
 	  $(STAGE) repair_1 $(BUILD)/7_repair_1.odb \
-	  -- $(BUILD)/7_route.odb $(BUILD)/route_spef_1/slow_1p08V_125C.spef $(COMMON) $(LIB)/scan.tcl $(LIB)/net_wires.tcl $(LIB)/route_repair.tcl $(LIB)/loops.tcl \
+	  -- $(BUILD)/7_route.odb $(BUILD)/route_spef_1/slow_1p08V_125C.spef $(COMMON) $(LIB)/scan.tcl $(LIB)/net_wires.tcl $(LIB)/route_repair.tcl $(SRAM_PINS) $(LIB)/loops.tcl \
 	  -- $(OPENROAD) $(LIB)/route_repair.tcl
 	@$(STAGE) parasitics_2 $(BUILD)/route_spef_2/slow_1p08V_125C.spef \
 	  -- $(BUILD)/7_repair_1.odb $(CONFIG) $(LIB)/route_parasitics.sh \
 	  -- $(LIB)/route_parasitics.sh 7_repair_1 $(BUILD)/route_spef_2
 	@REPAIR_START=7_repair_1 REPAIR_RESULT=7_repair REPAIR_SPEF_DIR=$(BUILD)/route_spef_2 \
 	  $(STAGE) repair $(BUILD)/7_repair.odb \
-	  -- $(BUILD)/7_repair_1.odb $(BUILD)/route_spef_2/slow_1p08V_125C.spef $(COMMON) $(LIB)/scan.tcl $(LIB)/net_wires.tcl $(LIB)/route_repair.tcl $(LIB)/loops.tcl \
+	  -- $(BUILD)/7_repair_1.odb $(BUILD)/route_spef_2/slow_1p08V_125C.spef $(COMMON) $(LIB)/scan.tcl $(LIB)/net_wires.tcl $(LIB)/route_repair.tcl $(SRAM_PINS) $(LIB)/loops.tcl \
 	  -- $(OPENROAD) $(LIB)/route_repair.tcl
 
 # The final stage fills the database of FINAL_FROM, which FINAL_AFTER

@@ -6,6 +6,8 @@
 # clock_root_cell, leaf_cluster, buffer_distance, sram_advance,
 # branch_delay and trim_window, and may set gated_lag.
 
+source flow/lib/clock_procs.tcl
+
 # ----------------------------------------------------------------------------
 # SRAM clock pins off the register tree
 # ----------------------------------------------------------------------------
@@ -226,42 +228,6 @@ foreach inst [[block] getInsts] {
 # 518 ps at the typical corner. Each such register is moved to the
 # nearest leaf net of the same source that is below the fanout limit.
 # Clock gates stay, since the builder balances them with delay buffers.
-proc tree_source {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
-
-proc is_tree_cell {inst} {
-  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
-}
-
-proc is_register {inst} {
-  return [string match sg13g2_*df* [[$inst getMaster] getName]]
-}
-
-# Latest rising clock arrival at a pin, in ns
-proc pin_arrival {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set latest 0.0
-  dict for {key seconds} [::clock_arrival::edges $vertex rise max] {
-    set latest [expr {max($latest, $seconds * 1e9)}]
-  }
-  return $latest
-}
-
 set leaf_nets {}
 set stray_pins {}
 foreach net [[block] getNets] {

@@ -4,7 +4,7 @@
 
 # Sourced by flow/lib/clock_tree.tcl once the trees are built, when the
 # block's clock.tcl sets gated_lag (ns). It uses is_tree_cell, is_register
-# and pin_arrival of clock_tree.tcl, clock_root of flow/lib/common.tcl and
+# and pin_arrival of flow/lib/clock_procs.tcl, clock_root of flow/lib/common.tcl and
 # net_driver of flow/lib/scan.tcl.
 #
 # The tree builder balances a gate's branch against the free registers

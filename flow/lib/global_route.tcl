@@ -151,6 +151,11 @@ foreach net [dict keys $detour_nets] {
 }
 puts "global_route: $detour_buffers detour buffers"
 
+# A block's own changes on the routed wires, inside the incremental route
+if {[file exists $block_dir/global_route.tcl]} {
+  source $block_dir/global_route.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Timing repair on the routed wires
 # ----------------------------------------------------------------------------
@@ -177,6 +182,9 @@ if {$hold_outside_loops} {
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 report_slack "after repair"
+if {[info commands block_after_route] ne ""} {
+  block_after_route
+}
 report_check_types -max_slew -violators > $build_dir/reports/grt_slew_after.txt
 puts "global_route: [sta::max_slew_violation_count] pins over their limit, $detour_slew ns at most"
 

@@ -73,6 +73,61 @@ foreach line [split $checks "\n"] {
   }
 }
 
+# Sign-off times the slow corner at maximum RC, 1.12 times the capacitance
+# of the extraction that this stage reads, and the SRAM inputs at typical
+# and fast against limits that are 0.80 and 0.64 times the slow one. On
+# record 32's base an SRAM output read about 57.7 fF here and 64.68 fF at
+# sign-off, against 64 fF, and a BIST input stood at 0.592 ns against
+# 0.595 ns here and missed its limit at typical after the ECO revision's
+# rounds. A block whose settings folder has sram_pins.tcl sets tighter
+# bounds for its SRAM pins there (that file gives the figures), and every
+# SRAM pin over them gets a buffer too.
+proc sram_pins_over {output_cap input_slew} {
+  set over {}
+  foreach inst [macro_insts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal]} {
+        sta::redirect_string_begin
+        report_net -corner slow -digits 5 [get_full_name [get_nets -of_objects [get_pins $name]]]
+        set text [sta::redirect_string_end]
+        # One figure, or a range of rise and fall loads: the larger counts.
+        if {![regexp {Total capacitance:\s+([0-9.]+)(?:-([0-9.]+))?\s} $text -> cap cap_high]} {
+          error "route_repair: no capacitance read for the net of $name"
+        }
+        if {$cap_high ne ""} {
+          set cap [expr {max($cap, $cap_high)}]
+        }
+        if {$cap > $output_cap} {
+          lappend over $name
+          puts [format "route_repair: SRAM output %s drives %.2f fF" $name [expr {$cap * 1000.0}]]
+        }
+      } elseif {[$iterm isInputSignal]} {
+        set slew [get_property [get_pins $name] slew_max]
+        if {![string is double -strict $slew]} {
+          error "route_repair: no slew read at $name"
+        }
+        if {$slew > $input_slew} {
+          lappend over $name
+          puts [format "route_repair: SRAM input %s at %.3f ns" $name $slew]
+        }
+      }
+    }
+  }
+  return $over
+}
+if {[file exists $block_dir/sram_pins.tcl]} {
+  source $block_dir/sram_pins.tcl
+  set tight [sram_pins_over $sram_output_check_cap $sram_input_check_slew]
+  foreach name $tight {
+    dict set missed $name 1
+  }
+  puts [format "route_repair: %d SRAM pins over %.1f fF or %.3f ns" [llength $tight] \
+    [expr {$sram_output_check_cap * 1000.0}] $sram_input_check_slew]
+}
+
 set pin_buffers 0
 proc centre {box} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
