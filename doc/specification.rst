@@ -464,6 +464,21 @@ puts each moved cell at the nearest point of a row with room for it and
 holds it there while the cells around it are legalized; on record 32's
 trial tree the gate and its root stood 28.6 um apart.
 
+Sign-off's port skew item allows each ``clk`` register on a port path
+0.5 ns from their mean clock arrival at slow, in functional mode. The tree
+builder balances its leaves on the placement estimate, which draws a
+branch net straight across an SRAM. On record 32's base the last flop of
+scan chain 4, in the channel between engine 0's two metric-port SRAMs,
+hung on a branch that is routed round both SRAMs, and it came 0.656 ns
+after the mean on sign-off's extraction and 0.66 ns after it on the global
+route's estimate; on record 34's first tree stage the placement estimate
+put every port register within 0.18 ns of the mean. The base therefore
+checks the port registers at global route, on the routed wires: each one
+more than 0.30 ns from their mean gets an ``sg13g2_buf_8`` of its own
+beside it, fed from the net of its own tree (clock port or clock gate)
+whose arrival, plus 0.25 ns for the new leaf, comes nearest the mean,
+less 1 ns for every 3 mm from the register (``flow/lib/port_registers.tcl``).
+
 Every flip-flop is a scan flip-flop. There are eight chains in the ``clk``
 domain of near-equal length and one in the ``sample_clk`` domain, so no
 chain crosses a clock domain, and no chain ends on the first stage of a
@@ -492,6 +507,18 @@ are found at global route, where their wires are known, and the loads
 farther than 60 um from the driver get an ``sg13g2_buf_8`` beside it. The
 two repair rounds after detailed routing read sign-off's extraction and
 also aim at 0.9 ns.
+
+The repair rounds after detailed routing give every SRAM pin that misses
+its Liberty limit on sign-off's extraction a buffer of its own beside the
+pin. Sign-off times the slow corner at maximum RC, 1.12 times the
+capacitance of the extraction that the rounds read, and it also times the
+typical corner, which the rounds do not load, where the SRAM inputs allow
+0.476 ns against 0.5952 ns at slow. On record 32's base an SRAM output
+drove 64.68 fF at sign-off against its 64 fF, and in the ECO revision a
+BIST input of ``u_llr_ram0`` came 0.478 ns at typical. The base's rounds
+therefore also buffer each SRAM output over 51.4 fF (64 fF / 1.12, less
+10%) and each SRAM input over 0.50 ns at slow, about 0.39 ns at typical
+(``flow/dill_det/sram_pins.tcl``).
 
 7.2 Hold
 --------

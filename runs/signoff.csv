@@ -1,19 +1,19 @@
 name,figure,value
 dill_det,bench_pass_cycles,624
 dill_det,bench_throughput_mbps,40.52
-dill_det,cell_area_um2,1.56196e+06
+dill_det,cell_area_um2,1.56469e+06
 dill_det,core_area_um2,5.74076e+06
 dill_det,die_area_um2,5.84821e+06
 dill_det,excepted_endpoints,134
 dill_det,exceptions,14
-dill_det,hold_slack_ns,0.042394
+dill_det,hold_slack_ns,0.031569
 dill_det,max_delays_ns,21.695
 dill_det,period_ns,8.695
-dill_det,power_mw,104.691
-dill_det,setup_slack_ns,0.23193
+dill_det,power_mw,104.928
+dill_det,setup_slack_ns,0.190774
 dill_det,synth_cells,76992
 dill_det,timed_endpoints,48307
-dill_det,wire_length_um,5.7919e+06
+dill_det,wire_length_um,5.79617e+06
 dill_det_compact,bench_pass_cycles,624
 dill_det_compact,bench_throughput_mbps,40.52
 dill_det_compact,cell_area_um2,1.57015e+06
