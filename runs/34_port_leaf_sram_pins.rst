@@ -140,7 +140,81 @@ extraction read a worst core pin of 1.000 ns at slow, 4 pins over 0.9 ns,
 under the base's 1.2 ns. ``--record`` wrote the run's 15 figures to the
 base's rows of ``runs/signoff.csv``.
 
-ECO_PART
+ECO revision
+------------
+
+``make eco`` on the base's database, in the same checkout, with 4
+threads. Its first start at 03:30 was stopped with the first sign-off run
+above, during its first round; it ran again from 03:43, taking the stages
+that had finished as they were (eco_1 1,399 s, eco_2 681 s, eco_3
+678 s)::
+
+    eco: start, setup WNS 0.191 ns, TNS 0.00 ns, hold WNS 0.021 ns, TNS 0.000 ns, 6 slew violations
+    eco: 94 cells added or resized for transition
+    eco: 1 detour nets buffered, 1 cells added or resized
+    eco: 228 nets routed again
+    eco: start, setup WNS 0.230 ns, TNS 0.00 ns, hold WNS 0.020 ns, TNS 0.000 ns, 3 slew violations
+    eco: 7 cells added or resized for transition
+    eco: 20 nets routed again
+    eco: start, setup WNS 0.230 ns, TNS 0.00 ns, hold WNS 0.020 ns, TNS 0.000 ns, 0 slew violations
+    eco: 1 cells added or resized for transition
+    eco: 6 nets routed again
+
+No round added a hold cell, and none reported engine 2's forward clock
+net, which every round of record 32 had left over its limit. Digests of
+the ECO's final views: ``8_final.odb``
+``8598d245213842a059cb3bff9ddc532c``, ``8_final.v``
+``ff156f5adb1179367046118684e2749a``, ``8_final.def``
+``08b9d51d6171065b614ed312b3f8cfc7``, GDS digest
+``a9daf5d28ee9435a367e1a67ae80f2f0``.
+
+``make -k eco-checks eco-checks-fault`` passed, its damaged copy failing
+every check::
+
+    eco_check: cells   96695 standard cells in the base, 75 added, 0 removed, 40 resized, 0 moved: 115 touched (0.12%, at most 3867)
+    eco_check: hold    1806 hold buffers, 29491.3 um2 of 1566133.8 um2 (1.88%, at most 10%); the ECO added 0, 0.0 um2
+    eco_check: macros  16 macros, 0 moved, turned, swapped, added or removed
+    eco_check: grid    93645 special shapes in the base (Metal1 501, Metal5 14024, TopMetal1 80), 0 missing, 0 added
+    check_eco: passed
+    check_eco_fault: every check fails on the damaged copy, as it must
+
+``make -k handoff handoff-check handoff-check-fault REVISION="base eco"``
+built the hand-off views of both, and the port check passed on both, its
+corrupted copies failing::
+
+    check_ports: PASS, 156 port bits in build/handoff/base
+    check_ports: PASS, 156 port bits in build/handoff/eco
+    handoff fault: every corrupted copy fails, as it must
+
+``signoff run signoff/dill_det_eco.toml -j 6 --record`` from 04:33,
+beside the hand-off views and the ECO checks::
+
+    PASS  electrical   19 of 19 items passed, 242 s
+    PASS  slack        36 of 36 items passed, 245 s
+    PASS  clocks       16 of 16 items passed, 412 s
+    PASS  frozen       6 of 6 items passed, 441 s
+    PASS  lvs          12 of 12 items passed, 979 s
+    PASS  gatesim      24 of 24 items passed, 1502 s
+    PASS  mutants      2 of 2 items passed, 2050 s
+    PASS  drc          3 of 3 items passed, 3163 s
+    SIGNOFF PASS dill_det_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Figures of the run: setup slack +0.230 ns (slow), hold slack +0.012 ns
+(fast, 0.06 ns of uncertainty), worst core pin 0.887 ns at slow against
+0.9 ns, worst SRAM output 51.45 fF, worst SRAM input 0.411 ns at typical
+(0.476 ns), port skew 0.397 ns, clock-pin slew 65.9 ps at typical, clock
+skew 0.982 ns, IR drop 0.92 mV (0.076%), 96,770 placed cells, no DRC
+marker, 27 of 30 mutants and 17 of 20 in control logic. ``--record``
+wrote the run's 15 figures to the ECO's rows of ``runs/signoff.csv``.
+
+What is open
+------------
+
+Both revisions are signed off, and ``signoff/pending`` no longer lists
+record 32's three rows. The release runs (``make release``) have not run
+on these databases. The hold miss of the base's global-route report at
+fast was not traced. The speed grade has not been laid out since the
+synchronous sample clear.
 
 The derivative
 --------------

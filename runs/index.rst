@@ -29,7 +29,10 @@ run gave no figures before the machine's memory limit ended it. Record
 32 rebuilds the base and the ECO revision with the clock gates at their
 registers; its row gives the base's sign-off run, which failed two items.
 Record 33 rebuilds the derivative with its gated branches delayed and
-signs it off; its row gives its sign-off run.
+signs it off; its row gives its sign-off run. Record 34 rebuilds the
+base and the ECO revision with a leaf of its own for each far port
+register and tighter SRAM pin bounds, and signs both off; its row gives
+the base's sign-off run.
 
 =========================== =========== ========= ========= ========= ========== ===== =============
 Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   area (um2)
@@ -67,6 +70,7 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 `31_compact_sample_clear`_  loop        +0.077    0         +0.040    0          0     n/a
 `32_gates_at_registers`_    sign-off    +0.230    0         +0.040    0          0     1,562,182
 `33_compact_gated_lag`_     sign-off    +0.706    0         +0.043    0          0     1,570,155
+`34_port_leaf_sram_pins`_   sign-off    +0.191    0         +0.032    0          0     1,564,693
 =========================== =========== ========= ========= ========= ========== ===== =============
 
 .. _01_first_place: 01_first_place.rst
@@ -102,3 +106,4 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 .. _31_compact_sample_clear: 31_compact_sample_clear.rst
 .. _32_gates_at_registers: 32_gates_at_registers.rst
 .. _33_compact_gated_lag: 33_compact_gated_lag.rst
+.. _34_port_leaf_sram_pins: 34_port_leaf_sram_pins.rst

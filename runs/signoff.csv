@@ -31,16 +31,16 @@ dill_det_compact,timed_endpoints,48307
 dill_det_compact,wire_length_um,5.69175e+06
 dill_det_eco,bench_pass_cycles,624
 dill_det_eco,bench_throughput_mbps,40.52
-dill_det_eco,cell_area_um2,1.55846e+06
+dill_det_eco,cell_area_um2,1.56613e+06
 dill_det_eco,core_area_um2,5.74076e+06
 dill_det_eco,die_area_um2,5.84821e+06
-dill_det_eco,excepted_endpoints,136
+dill_det_eco,excepted_endpoints,134
 dill_det_eco,exceptions,14
-dill_det_eco,hold_slack_ns,0.020583
+dill_det_eco,hold_slack_ns,0.011659
 dill_det_eco,max_delays_ns,21.695
 dill_det_eco,period_ns,8.695
-dill_det_eco,power_mw,104.743
-dill_det_eco,setup_slack_ns,0.057655
-dill_det_eco,synth_cells,77027
-dill_det_eco,timed_endpoints,48331
-dill_det_eco,wire_length_um,5.77185e+06
+dill_det_eco,power_mw,104.943
+dill_det_eco,setup_slack_ns,0.229621
+dill_det_eco,synth_cells,76992
+dill_det_eco,timed_endpoints,48307
+dill_det_eco,wire_length_um,5.7935e+06

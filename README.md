@@ -10,7 +10,7 @@ codeword. Two codewords are in flight while a third arrives. The block holds
 
 ![routed dill_det, base revision](runs/route_base.png)
 
-## Sample reset fix (derivative signed off; base and ECO in progress)
+## Sample reset fix (base, ECO and derivative signed off; speed grade open)
 
 Releases 1.0 and 1.1 carry a defect of the sample FIFO (design review,
 row S1): a sample reset that fell near a `sample_clk` edge writing a word
@@ -24,35 +24,48 @@ Ports, pins and the release latency are unchanged. `make sample-reset`
 (part of `make test`) failed on the RTL before the change and passes on
 it, and the testbench passes all twelve runs at 8.695 and 7.692 ns.
 
-The compact derivative with the fix is signed off; the base and ECO
-revisions are not yet, and `signoff/pending` lists what is open:
+The base and ECO revisions and the compact derivative with the fix are
+signed off; the speed grade is not laid out, and `signoff/pending` lists
+what is open:
 
+- Base revision (record 34): rebuilt at commit 8382fbe, with the moved
+  clock gates and root buffers held in place, a leaf of its own for each
+  clk register on a port path that stands more than 0.30 ns from the
+  port registers' mean at global route, and tighter SRAM pin bounds in
+  the repair rounds after detailed routing (specification, sections 6
+  and 7.1). Its sign-off run ended SIGNOFF PASS: setup +0.191 ns, hold
+  +0.032 ns at 0.04 ns, port skew 0.397 ns against 0.5 ns (record 32:
+  0.656 ns), worst SRAM output 51.1 fF against 64 fF (record 32:
+  64.68 fF), no marker of the kit's DRC deck. Its own checks (SRAM
+  advance 0.929 to 1.238 ns at slow and 0.413 to 0.558 ns at fast, scan
+  shift, four-state reset, floorplan, unit equivalence, clock-gate rules)
+  passed, each with its failing run.
+- ECO revision (record 34): its three rounds ran on that base (75 cells
+  added, 40 resized, 115 instances touched, 0.12%; no hold cell added),
+  and its sign-off run ended SIGNOFF PASS: setup +0.230 ns, hold
+  +0.012 ns at 0.06 ns, no core pin over 0.9 ns (worst 0.887 ns), port
+  skew 0.397 ns, no marker of the kit's DRC deck. Engine 2's forward
+  clock net, which kept record 32's ECO over its limit, is no longer
+  over it. Its budget checks and the hand-off views of both revisions
+  passed, each with its failing run.
 - Compact derivative (record 33): rebuilt at commit 386c7c5 from the new
   netlist, with its gated clock branches delayed to its ungated registers
   (specification, section 8.6). Its second sign-off run, at commit
   236f485 on that database, ended SIGNOFF PASS: setup +0.706 ns, hold
   +0.043 ns at 0.06 ns, no core pin over 0.9 ns, port skew 0.257 ns
   against 0.5 ns, no marker of the kit's DRC deck (the first run failed
-  only on the pending row that this layout made stale). Its own checks (SRAM advance 1.125 to 1.354 ns at slow and 0.498
-  to 0.615 ns at fast, scan shift, four-state reset, floorplan, hold
-  share) and its hand-off views passed, each with its failing run.
-- Base revision (record 32): rebuilt at commit 386c7c5 with the clock
-  gates at their registers. Its own SRAM advance check now passes (0.888
-  to 1.180 ns at slow), but sign-off fails two items: an SRAM output at
-  64.68 fF against 64 fF, and the last flop of scan chain 4, clocked
-  0.656 ns after the port registers' mean against 0.5 ns. The other 27
-  checks passed (setup +0.230 ns, hold +0.040 ns at 0.04 ns, no DRC
-  marker).
-- ECO revision (record 32): its rounds ran again on that base; sign-off's
-  electrical and clock checks, run alone, fail on the base's two items,
-  on the net from engine 2's forward clock gate to its root buffer
-  (1.058 ns against 0.9 ns at slow), and on an SRAM BIST pin at typical
-  and fast. Its budget checks passed (125 instances touched, 0.13%).
-  The tree stage now holds the moved gates and root buffers in place
-  (commit d223edd), which on a trial tree of record 32 put that gate
-  28.6 um from its root and its slew at global route at 0.158 ns; the
-  base and the ECO revision are still to be laid out again with it.
+  only on the pending row that this layout made stale). Its own checks
+  (SRAM advance 1.125 to 1.354 ns at slow and 0.498 to 0.615 ns at fast,
+  scan shift, four-state reset, floorplan, hold share) and its hand-off
+  views passed, each with its failing run. Commit 8382fbe changed the
+  content of its tree, global route and repair scripts without changing
+  what they do where a block's settings folder has no `global_route.tcl`
+  or `sram_pins.tcl`, as the derivative's has not; its tree stage run
+  again at that commit wrote record 33's database (same MD5, record 34),
+  and its later stages were not run again.
 - Speed grade: not laid out since the fix (section "Release 1.2").
+
+![routed dill_det base with the synchronous sample clear, record 34](runs/route_base_ports.png)
 
 ![routed dill_det_compact with the synchronous sample clear, record 33](runs/route_compact_gated_lag.png)
 
@@ -60,12 +73,12 @@ The ECO revision needs no script or patch of release 1.0's ECO that the
 new base no longer takes: its rounds (`flow/dill_det/eco.tcl`) are repair
 steps on whatever database they are given, and ran again on the new base.
 
-Until the base and ECO revisions are signed off with the fix, their
-signed-off layouts are those of release 1.0 below, with the defect. The
-figures under "Targets and results" are of releases 1.0 and 1.1, except
-the last column, which is the derivative with the fix (record 33); those
-under "State", "Worst paths" and "Floorplan" are of releases 1.0 and
-1.1.
+The signed-off layouts with the fix are those of records 34 (base and
+ECO) and 33 (derivative). Release 1.0's and 1.1's layouts below carry the
+defect. Under "Targets and results" the columns headed "sample clear"
+are the layouts with the fix, and the others those of releases 1.0 and
+1.1; the figures under "State", "Worst paths" and "Floorplan" are of
+releases 1.0 and 1.1.
 
 ## Release 1.0
 
@@ -155,25 +168,25 @@ the specification's targets against the measured figures of each revision
 and the run that produced them. Timing is from `signoff run` in both modes
 at the slow, typical and fast corners, on sign-off's extraction.
 
-| Target                                   | Limit (base / ECO)        | Base                     | ECO                      | Derivative (record 25, 7e37366) | Derivative, sample clear (record 33) |
-|------------------------------------------|---------------------------|--------------------------|--------------------------|--------------------------| --------------------------|
-| longest pass (`bench_pass_cycles`)       | at most 640 cycles        | 624                      | 624 (same RTL)           | 624                      | 624 |
-| throughput at P = 8                      | at least 40 Mb/s          | 40.52                    | 40.52 (same RTL)         | 40.52                    | 40.52 |
-| line and branch coverage                 | 90% each                  | 99.8%, 99.3%             | same RTL                 | 99.8%, 99.3%             | 99.8%, 99.1% |
-| mutants, all and control logic           | 26 of 30, 14 of 20        | 28 of 30, 18 of 20       | same RTL                 | 28 of 30 (29 where mutant 5 is proved equivalent), 18 of 20 | 27 of 30, 17 of 20 |
-| setup slack, slow                        | at least 0                | +0.051 ns                | +0.058 ns                | +0.322 ns                | +0.706 ns |
-| hold slack, worst corner                 | at least 0 with 0.04 / 0.06 ns | +0.040 ns (fast)    | +0.021 ns (fast)         | +0.038 ns (fast, 0.06 ns) | +0.043 ns (fast, 0.06 ns) |
-| transition on core nets, slow            | 1.2 / 0.9 ns              | 1.110 ns, 1 pin over 0.9 | 0.841 ns, no pin over 0.9 | 0.893 ns, no pin over 0.9 (0.9 ns limit) | 0.837 ns, no pin over 0.9 (0.9 ns limit) |
-| load on core nets and SRAM pins          | Liberty limits            | no miss                  | no miss                  | no miss                  | no miss |
-| clock pin transition, typical            | at most 150 ps            | 59 ps (no miss)          | 59 ps, tree frozen       | 73 ps (no miss)          | 68 ps (no miss) |
-| SRAM clock advance (own check)           | 0.75 to 1.25 ns slow      | 0.993 to 1.188 ns        | tree frozen              | 1.142 to 1.331 ns slow, 0.525 to 0.608 ns fast (window 0.95 to 1.40, 0.42 to 0.65) | 1.125 to 1.354 ns slow, 0.498 to 0.615 ns fast |
-| LVS, routing, antennas, IR drop, gate simulation | pass              | pass                     | pass                 | pass (IR drop 0.122%)    | pass (IR drop 0.078%) |
-| DRC (kit deck)                           | no marker                 | 0 markers                | 0 markers                  | 0 markers                | 0 markers |
-| instances touched by the ECO             | at most 4%                | n/a                      | 82 of 96,385 (0.09%)     | n/a                      | n/a |
-| hold buffers                             | at most 10% of cell area  | n/a                      | 1.85% (1 added by the ECO) | 2.60%                    | 2.21% |
-| outline, die                             | 1.6:1, 5,848,000 to 5,848,400 um2 (derivative: at most 4,970,000 um2) | 3,057.60 x 1,912.68 um | frozen | 2,815.68 x 1,761.48 um, 4,959,764 um2 | same die as record 25 |
-| standard cells                           | about 32,000              | 77,027 synthesized       | 57 added, 25 resized     | 77,027 synthesized (the base's netlist), 98,111 placed | 76,992 synthesized, 97,588 placed |
-| sign-off, `make signoff` and `--release` | SIGNOFF PASS              | SIGNOFF PASS             | SIGNOFF PASS             | SIGNOFF PASS (`make signoff-compact`, `make release-compact`) | SIGNOFF PASS (second run, record 33); `--release` not run |
+| Target                                   | Limit (base / ECO)        | Base                     | ECO                      | Derivative (record 25, 7e37366) | Derivative, sample clear (record 33) | Base, sample clear (record 34) | ECO, sample clear (record 34) |
+|------------------------------------------|---------------------------|--------------------------|--------------------------|--------------------------| --------------------------| --------------------------| --------------------------|
+| longest pass (`bench_pass_cycles`)       | at most 640 cycles        | 624                      | 624 (same RTL)           | 624                      | 624 | 624 | 624 (same RTL) |
+| throughput at P = 8                      | at least 40 Mb/s          | 40.52                    | 40.52 (same RTL)         | 40.52                    | 40.52 | 40.52 | 40.52 (same RTL) |
+| line and branch coverage                 | 90% each                  | 99.8%, 99.3%             | same RTL                 | 99.8%, 99.3%             | 99.8%, 99.1% | 99.8%, 99.1% | 99.8%, 99.1% |
+| mutants, all and control logic           | 26 of 30, 14 of 20        | 28 of 30, 18 of 20       | same RTL                 | 28 of 30 (29 where mutant 5 is proved equivalent), 18 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
+| setup slack, slow                        | at least 0                | +0.051 ns                | +0.058 ns                | +0.322 ns                | +0.706 ns | +0.191 ns | +0.230 ns |
+| hold slack, worst corner                 | at least 0 with 0.04 / 0.06 ns | +0.040 ns (fast)    | +0.021 ns (fast)         | +0.038 ns (fast, 0.06 ns) | +0.043 ns (fast, 0.06 ns) | +0.032 ns (fast) | +0.012 ns (fast, 0.06 ns) |
+| transition on core nets, slow            | 1.2 / 0.9 ns              | 1.110 ns, 1 pin over 0.9 | 0.841 ns, no pin over 0.9 | 0.893 ns, no pin over 0.9 (0.9 ns limit) | 0.837 ns, no pin over 0.9 (0.9 ns limit) | 1.000 ns, 4 pins over 0.9 | 0.887 ns, no pin over 0.9 |
+| load on core nets and SRAM pins          | Liberty limits            | no miss                  | no miss                  | no miss                  | no miss | no miss | no miss |
+| clock pin transition, typical            | at most 150 ps            | 59 ps (no miss)          | 59 ps, tree frozen       | 73 ps (no miss)          | 68 ps (no miss) | 66 ps (no miss) | 66 ps, tree frozen |
+| SRAM clock advance (own check)           | 0.75 to 1.25 ns slow      | 0.993 to 1.188 ns        | tree frozen              | 1.142 to 1.331 ns slow, 0.525 to 0.608 ns fast (window 0.95 to 1.40, 0.42 to 0.65) | 1.125 to 1.354 ns slow, 0.498 to 0.615 ns fast | 0.929 to 1.238 ns slow, 0.413 to 0.558 ns fast | tree frozen |
+| LVS, routing, antennas, IR drop, gate simulation | pass              | pass                     | pass                 | pass (IR drop 0.122%)    | pass (IR drop 0.078%) | pass (IR drop 0.076%) | pass (IR drop 0.076%) |
+| DRC (kit deck)                           | no marker                 | 0 markers                | 0 markers                  | 0 markers                | 0 markers | 0 markers | 0 markers |
+| instances touched by the ECO             | at most 4%                | n/a                      | 82 of 96,385 (0.09%)     | n/a                      | n/a | n/a | 115 of 96,695 (0.12%) |
+| hold buffers                             | at most 10% of cell area  | n/a                      | 1.85% (1 added by the ECO) | 2.60%                    | 2.21% | n/a | 1.88% (0 added by the ECO) |
+| outline, die                             | 1.6:1, 5,848,000 to 5,848,400 um2 (derivative: at most 4,970,000 um2) | 3,057.60 x 1,912.68 um | frozen | 2,815.68 x 1,761.48 um, 4,959,764 um2 | same die as record 25 | same die as release 1.0 | frozen |
+| standard cells                           | about 32,000              | 77,027 synthesized       | 57 added, 25 resized     | 77,027 synthesized (the base's netlist), 98,111 placed | 76,992 synthesized, 97,588 placed | 76,992 synthesized, 96,695 placed | 75 added, 40 resized |
+| sign-off, `make signoff` and `--release` | SIGNOFF PASS              | SIGNOFF PASS             | SIGNOFF PASS             | SIGNOFF PASS (`make signoff-compact`, `make release-compact`) | SIGNOFF PASS (second run, record 33); `--release` not run | SIGNOFF PASS (record 34); `--release` not run | SIGNOFF PASS (record 34); `--release` not run |
 
 The figures are from one `make signoff` on a clean checkout that ended at
 release commit 7ecba23 (record `runs/20_clean_signoff`): sign-off's
@@ -198,8 +211,9 @@ base's column: in the derivative's runs and in the base's run of record
 equivalent, which it did not in record 20 or in the ECO's run of record
 26, on the same RTL and testbench; the cause was not traced.
 
-The last column is the derivative with the synchronous sample clear
-(record `runs/33_compact_gated_lag`): its database was built at commit
+The column "Derivative, sample clear" is the derivative with the
+synchronous sample clear (record `runs/33_compact_gated_lag`): its
+database was built at commit
 386c7c5, and its second sign-off run, at commit 236f485, ended SIGNOFF
 PASS; the tree stage ran again after commit d223edd and wrote the same
 database, and every stage of the derivative is up to date at that commit.
@@ -207,6 +221,15 @@ Its own checks and hand-off views are from the same record. Its mutant
 figure is one lower than release 1.1's in each draw: mutants 11 and 92,
 in the sample clear, survive (record 30). The release run (`make
 release-compact`) has not run on it.
+
+The two columns of record 34 (`runs/34_port_leaf_sram_pins`) are the
+base and the ECO revision with the synchronous sample clear, built at
+commit 8382fbe from an empty build folder: sign-off's figures and
+verdicts from one run on each database, the own checks, the ECO budget
+checks and the hand-off views of the same record. The base's core
+transition is the loop's slew count on sign-off's extraction (worst pin
+1.000 ns, under the base's 1.2 ns). The release runs (`make release`)
+have not run on them.
 
 ## State
 
