@@ -58,11 +58,12 @@ what is open:
   (SRAM advance 1.125 to 1.354 ns at slow and 0.498 to 0.615 ns at fast,
   scan shift, four-state reset, floorplan, hold share) and its hand-off
   views passed, each with its failing run. Commit 8382fbe changed the
-  content of its tree, global route and repair scripts without changing
-  what they do where a block's settings folder has no `global_route.tcl`
-  or `sram_pins.tcl`, as the derivative's has not; its tree stage run
-  again at that commit wrote record 33's database (same MD5, record 34),
-  and its later stages were not run again.
+  content of the tree, global route and repair scripts that it shares
+  with the base; their new steps run only where a block's settings
+  folder has `global_route.tcl` or `sram_pins.tcl`, which the
+  derivative's has not. Its tree stage, run again at that commit, wrote
+  record 33's database (same MD5, record 34); its later stages were not
+  run again.
 - Speed grade: not laid out since the fix (section "Release 1.2").
 
 ![routed dill_det base with the synchronous sample clear, record 34](runs/route_base_ports.png)
