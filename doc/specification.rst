@@ -478,6 +478,8 @@ more than 0.30 ns from their mean gets an ``sg13g2_buf_8`` of its own
 beside it, fed from the net of its own tree (clock port or clock gate)
 whose arrival, plus 0.25 ns for the new leaf, comes nearest the mean,
 less 1 ns for every 3 mm from the register (``flow/lib/port_registers.tcl``).
+The speed grade, in the same die with the same ports and bound, takes the
+same step (section 9.4).
 
 Every flip-flop is a scan flip-flop. There are eight chains in the ``clk``
 domain of near-equal length and one in the ``sample_clk`` domain, so no
@@ -518,7 +520,8 @@ drove 64.68 fF at sign-off against its 64 fF, and in the ECO revision a
 BIST input of ``u_llr_ram0`` came 0.478 ns at typical. The base's rounds
 therefore also buffer each SRAM output over 51.4 fF (64 fF / 1.12, less
 10%) and each SRAM input over 0.50 ns at slow, about 0.39 ns at typical
-(``flow/dill_det/sram_pins.tcl``).
+(``flow/dill_det/sram_pins.tcl``). The speed grade's rounds take the same
+bounds (``flow/dill_det_fast/sram_pins.tcl``).
 
 7.2 Hold
 --------
@@ -948,12 +951,19 @@ gated branches, whose means span 2.33 to 3.22 ns, and the ungated
 registers at 2.91 ns, and the rest is the 5% derate on the tree that
 launch and capture do not share. None of it is deliberate.
 
-The grade builds its tree with release 1.0's settings. Its first trial
-spread the registers over 0.829 ns at slow on sign-off's extraction, with
-a mean insertion of 2.632 ns (record 28). Delaying the early gated
-branches to the ungated registers' mean narrowed the spread at global
-route, but gave no setup slack there and broke the clock fanout limit of
-eight, so the grade does not use it. The spread remains an open item.
+The grade builds its tree with release 1.0's settings in the base's tree
+stage, which puts clock gates at the centre of their registers and root
+buffers beside their gates (section 6). It does not hold the moved cells
+during legalization as the base does; on record 36's tree no root buffer
+stood more than 50 um from its gate after legalization. At global route it
+gives each far port register a leaf of its own, as the base does. Its
+first trial, before the gate and root moves, spread the registers over
+0.829 ns at slow on sign-off's extraction, with a mean insertion of 2.632
+ns (record 28); the grade's layout of record 36 spreads them over 0.762
+ns, with a mean of 2.531 ns. Delaying the early gated branches to the
+ungated registers' mean narrowed the spread at global route, but gave no
+setup slack there and broke the clock fanout limit of eight, so the grade
+does not use it. The spread remains an open item.
 
 9.5 SRAM clock advance
 ----------------------

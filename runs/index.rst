@@ -32,7 +32,10 @@ Record 33 rebuilds the derivative with its gated branches delayed and
 signs it off; its row gives its sign-off run. Record 34 rebuilds the
 base and the ECO revision with a leaf of its own for each far port
 register and tighter SRAM pin bounds, and signs both off; its row gives
-the base's sign-off run.
+the base's sign-off run. Record 35 is the release runs of record 34's
+two databases; its row gives the base's. Record 36 builds the 130 MHz
+grade with the synchronous sample clear and signs it off; its row gives
+its sign-off run.
 
 =========================== =========== ========= ========= ========= ========== ===== =============
 Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   area (um2)
@@ -71,6 +74,8 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 `32_gates_at_registers`_    sign-off    +0.230    0         +0.040    0          0     1,562,182
 `33_compact_gated_lag`_     sign-off    +0.706    0         +0.043    0          0     1,570,155
 `34_port_leaf_sram_pins`_   sign-off    +0.191    0         +0.032    0          0     1,564,693
+`35_release_runs`_          release     +0.191    0         +0.032    0          0     1,564,693
+`36_fast_sample_clear`_     sign-off    +0.213    0         +0.041    0          0     1,579,774
 =========================== =========== ========= ========= ========= ========== ===== =============
 
 .. _01_first_place: 01_first_place.rst
@@ -107,3 +112,5 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 .. _32_gates_at_registers: 32_gates_at_registers.rst
 .. _33_compact_gated_lag: 33_compact_gated_lag.rst
 .. _34_port_leaf_sram_pins: 34_port_leaf_sram_pins.rst
+.. _35_release_runs: 35_release_runs.rst
+.. _36_fast_sample_clear: 36_fast_sample_clear.rst

@@ -44,3 +44,18 @@ dill_det_eco,setup_slack_ns,0.229621
 dill_det_eco,synth_cells,76992
 dill_det_eco,timed_endpoints,48307
 dill_det_eco,wire_length_um,5.7935e+06
+dill_det_fast,bench_pass_cycles,624
+dill_det_fast,bench_throughput_mbps,40.52
+dill_det_fast,cell_area_um2,1.57977e+06
+dill_det_fast,core_area_um2,5.74076e+06
+dill_det_fast,die_area_um2,5.84821e+06
+dill_det_fast,excepted_endpoints,134
+dill_det_fast,exceptions,14
+dill_det_fast,hold_slack_ns,0.041121
+dill_det_fast,max_delays_ns,19.692
+dill_det_fast,period_ns,7.692
+dill_det_fast,power_mw,110.834
+dill_det_fast,setup_slack_ns,0.21341
+dill_det_fast,synth_cells,77002
+dill_det_fast,timed_endpoints,48327
+dill_det_fast,wire_length_um,5.79965e+06

@@ -53,10 +53,10 @@ reason = "Gray write pointer into the core domain; bit 3 of the Gray and binary 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sample_fifo.rd_gray*", "u_sample_fifo.rd_bin*"]
+from = ["u_sample_fifo.rd_gray_late*"]
 to = ["u_sample_fifo.u_rd_gray_sync.stage1*"]
 gated_by = ["u_core_reset_to_sample.*"]
-reason = "Gray read pointer into the sample domain, cleared with the write side by the synchronized core reset"
+reason = "Gray read pointer into the sample domain from its one-cycle copy rd_gray_late, a register of its own that shares no bit with the binary count, cleared with the write side by the synchronized core reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -10,7 +10,7 @@ codeword. Two codewords are in flight while a third arrives. The block holds
 
 ![routed dill_det, base revision](runs/route_base.png)
 
-## Sample reset fix (base, ECO and derivative signed off; speed grade open)
+## Sample reset fix (base, ECO, derivative and speed grade signed off)
 
 Releases 1.0 and 1.1 carry a defect of the sample FIFO (design review,
 row S1): a sample reset that fell near a `sample_clk` edge writing a word
@@ -24,9 +24,9 @@ Ports, pins and the release latency are unchanged. `make sample-reset`
 (part of `make test`) failed on the RTL before the change and passes on
 it, and the testbench passes all twelve runs at 8.695 and 7.692 ns.
 
-The base and ECO revisions and the compact derivative with the fix are
-signed off; the speed grade is not laid out, and `signoff/pending` lists
-what is open:
+The base and ECO revisions, the compact derivative and the speed grade
+with the fix are signed off, each on its own layout; `signoff/pending`
+lists what stays open:
 
 - Base revision (record 34): rebuilt at commit 8382fbe, with the moved
   clock gates and root buffers held in place, a leaf of its own for each
@@ -39,7 +39,8 @@ what is open:
   64.68 fF), no marker of the kit's DRC deck. Its own checks (SRAM
   advance 0.929 to 1.238 ns at slow and 0.413 to 0.558 ns at fast, scan
   shift, four-state reset, floorplan, unit equivalence, clock-gate rules)
-  passed, each with its failing run.
+  passed, each with its failing run. Its `--release` run on the same
+  database also ended SIGNOFF PASS (record 35).
 - ECO revision (record 34): its three rounds ran on that base (75 cells
   added, 40 resized, 115 instances touched, 0.12%; no hold cell added),
   and its sign-off run ended SIGNOFF PASS: setup +0.230 ns, hold
@@ -47,7 +48,8 @@ what is open:
   skew 0.397 ns, no marker of the kit's DRC deck. Engine 2's forward
   clock net, which kept record 32's ECO over its limit, is no longer
   over it. Its budget checks and the hand-off views of both revisions
-  passed, each with its failing run.
+  passed, each with its failing run, and its `--release` run ended
+  SIGNOFF PASS (record 35).
 - Compact derivative (record 33): rebuilt at commit 386c7c5 from the new
   netlist, with its gated clock branches delayed to its ungated registers
   (specification, section 8.6). Its second sign-off run, at commit
@@ -64,7 +66,18 @@ what is open:
   derivative's has not. Its tree stage, run again at that commit, wrote
   record 33's database (same MD5, record 34); its later stages were not
   run again.
-- Speed grade: not laid out since the fix (section "Release 1.2").
+- Speed grade (record 36): built from synthesis with the fix and the
+  base's port register leaf and SRAM pin bounds. Its sign-off run ended
+  SIGNOFF PASS at 7.692 ns: setup +0.213 ns, hold +0.041 ns at 0.06 ns,
+  no core pin over 0.9 ns, port skew 0.256 ns against 0.5 ns, worst SRAM
+  output 51.3 fF against 64 fF, no marker of the kit's DRC deck. Its
+  configuration's read pointer crossing now names the grade's own source
+  register, `rd_gray_late`; with the production entry the first run
+  failed the crossing check. Its own checks (SRAM advance 1.059 to
+  1.272 ns at slow and 0.427 to 0.571 ns at fast, scan shift, four-state
+  reset, floorplan, hold share) and its hand-off views passed, each with
+  its failing run. Its `--release` run and a build from a clean checkout
+  have not run.
 
 ![routed dill_det base with the synchronous sample clear, record 34](runs/route_base_ports.png)
 
@@ -133,7 +146,8 @@ Release 1.2 is to add the 130 MHz speed grade `dill_det_fast`: the same
 detector with its core clock at 7.692 ns, so that nine passes carry the
 full 40 Mb/s, in the production revision's die with the same pins, built
 to the production targets in its own flow (specification, section 9).
-It is not signed off yet, and `signoff/pending` lists what is open.
+Its layout with the synchronous sample clear is signed off (record 36);
+its release run has not run, and `signoff/pending` lists what is open.
 
 - The grade's RTL is the production RTL except the sample FIFO, which
   crosses its read pointer one core cycle later, since the testbench's
@@ -151,11 +165,15 @@ It is not signed off yet, and `signoff/pending` lists what is open.
 - Trial 5, the grade before the synchronous sample clear, ran to GDS
   and passed sign-off's slack, clock and electrical checks at 7.692 ns:
   setup +0.085 ns, hold +0.040 ns at 0.06 ns, no core pin over 0.9 ns
-  (record 28). The grade has not been laid out since the clear; its
-  layout, full sign-off run, own checks, hand-off views and clean run
-  are still to come.
-- The grade keeps release 1.0's tree settings, with 0.829 ns of register
-  spread at slow. A balanced tree was tried and not used (record 28).
+  (record 28).
+- The grade with the clear, built from synthesis in the base's current
+  tree stage with the base's port register leaf and SRAM pin bounds,
+  ended SIGNOFF PASS with setup +0.213 ns and hold +0.041 ns, and its
+  own checks and hand-off views passed (record 36, section "Sample reset
+  fix" above).
+- The grade keeps release 1.0's tree settings, with 0.762 ns of register
+  spread at slow on sign-off's extraction (record 36; 0.829 ns on trial
+  1). A balanced tree was tried and not used (record 28).
 - The grade's files leave the production netlist as it is (`make
   synth-digest`, in CI).
 
@@ -169,25 +187,25 @@ the specification's targets against the measured figures of each revision
 and the run that produced them. Timing is from `signoff run` in both modes
 at the slow, typical and fast corners, on sign-off's extraction.
 
-| Target                                   | Limit (base / ECO)        | Base                     | ECO                      | Derivative (record 25, 7e37366) | Derivative, sample clear (record 33) | Base, sample clear (record 34) | ECO, sample clear (record 34) |
-|------------------------------------------|---------------------------|--------------------------|--------------------------|--------------------------| --------------------------| --------------------------| --------------------------|
-| longest pass (`bench_pass_cycles`)       | at most 640 cycles        | 624                      | 624 (same RTL)           | 624                      | 624 | 624 | 624 (same RTL) |
-| throughput at P = 8                      | at least 40 Mb/s          | 40.52                    | 40.52 (same RTL)         | 40.52                    | 40.52 | 40.52 | 40.52 (same RTL) |
-| line and branch coverage                 | 90% each                  | 99.8%, 99.3%             | same RTL                 | 99.8%, 99.3%             | 99.8%, 99.1% | 99.8%, 99.1% | 99.8%, 99.1% |
-| mutants, all and control logic           | 26 of 30, 14 of 20        | 28 of 30, 18 of 20       | same RTL                 | 28 of 30 (29 where mutant 5 is proved equivalent), 18 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
-| setup slack, slow                        | at least 0                | +0.051 ns                | +0.058 ns                | +0.322 ns                | +0.706 ns | +0.191 ns | +0.230 ns |
-| hold slack, worst corner                 | at least 0 with 0.04 / 0.06 ns | +0.040 ns (fast)    | +0.021 ns (fast)         | +0.038 ns (fast, 0.06 ns) | +0.043 ns (fast, 0.06 ns) | +0.032 ns (fast) | +0.012 ns (fast, 0.06 ns) |
-| transition on core nets, slow            | 1.2 / 0.9 ns              | 1.110 ns, 1 pin over 0.9 | 0.841 ns, no pin over 0.9 | 0.893 ns, no pin over 0.9 (0.9 ns limit) | 0.837 ns, no pin over 0.9 (0.9 ns limit) | 1.000 ns, 4 pins over 0.9 | 0.887 ns, no pin over 0.9 |
-| load on core nets and SRAM pins          | Liberty limits            | no miss                  | no miss                  | no miss                  | no miss | no miss | no miss |
-| clock pin transition, typical            | at most 150 ps            | 59 ps (no miss)          | 59 ps, tree frozen       | 73 ps (no miss)          | 68 ps (no miss) | 66 ps (no miss) | 66 ps, tree frozen |
-| SRAM clock advance (own check)           | 0.75 to 1.25 ns slow      | 0.993 to 1.188 ns        | tree frozen              | 1.142 to 1.331 ns slow, 0.525 to 0.608 ns fast (window 0.95 to 1.40, 0.42 to 0.65) | 1.125 to 1.354 ns slow, 0.498 to 0.615 ns fast | 0.929 to 1.238 ns slow, 0.413 to 0.558 ns fast | tree frozen |
-| LVS, routing, antennas, IR drop, gate simulation | pass              | pass                     | pass                 | pass (IR drop 0.122%)    | pass (IR drop 0.078%) | pass (IR drop 0.076%) | pass (IR drop 0.076%) |
-| DRC (kit deck)                           | no marker                 | 0 markers                | 0 markers                  | 0 markers                | 0 markers | 0 markers | 0 markers |
-| instances touched by the ECO             | at most 4%                | n/a                      | 82 of 96,385 (0.09%)     | n/a                      | n/a | n/a | 115 of 96,695 (0.12%) |
-| hold buffers                             | at most 10% of cell area  | n/a                      | 1.85% (1 added by the ECO) | 2.60%                    | 2.21% | n/a | 1.88% (0 added by the ECO) |
-| outline, die                             | 1.6:1, 5,848,000 to 5,848,400 um2 (derivative: at most 4,970,000 um2) | 3,057.60 x 1,912.68 um | frozen | 2,815.68 x 1,761.48 um, 4,959,764 um2 | same die as record 25 | same die as release 1.0 | frozen |
-| standard cells                           | about 32,000              | 77,027 synthesized       | 57 added, 25 resized     | 77,027 synthesized (the base's netlist), 98,111 placed | 76,992 synthesized, 97,588 placed | 76,992 synthesized, 96,695 placed | 75 added, 40 resized |
-| sign-off, `make signoff` and `--release` | SIGNOFF PASS              | SIGNOFF PASS             | SIGNOFF PASS             | SIGNOFF PASS (`make signoff-compact`, `make release-compact`) | SIGNOFF PASS (second run, record 33); `--release` not run | SIGNOFF PASS (record 34); `--release` not run | SIGNOFF PASS (record 34); `--release` not run |
+| Target                                   | Limit (base / ECO)        | Base                     | ECO                      | Derivative (record 25, 7e37366) | Derivative, sample clear (record 33) | Base, sample clear (record 34) | ECO, sample clear (record 34) | Grade, sample clear (record 36) |
+|------------------------------------------|---------------------------|--------------------------|--------------------------|--------------------------| --------------------------| --------------------------| --------------------------|--------------------------|
+| longest pass (`bench_pass_cycles`)       | at most 640 cycles        | 624                      | 624 (same RTL)           | 624                      | 624 | 624 | 624 (same RTL) | 624 |
+| throughput at P = 8                      | at least 40 Mb/s          | 40.52                    | 40.52 (same RTL)         | 40.52                    | 40.52 | 40.52 | 40.52 (same RTL) | 40.52 (bench at 115 MHz; 40.72 at 130 MHz and P = 9) |
+| line and branch coverage                 | 90% each                  | 99.8%, 99.3%             | same RTL                 | 99.8%, 99.3%             | 99.8%, 99.1% | 99.8%, 99.1% | 99.8%, 99.1% | 99.8%, 99.1% |
+| mutants, all and control logic           | 26 of 30, 14 of 20        | 28 of 30, 18 of 20       | same RTL                 | 28 of 30 (29 where mutant 5 is proved equivalent), 18 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 28 of 30, 18 of 20 |
+| setup slack, slow                        | at least 0                | +0.051 ns                | +0.058 ns                | +0.322 ns                | +0.706 ns | +0.191 ns | +0.230 ns | +0.213 ns (7.692 ns) |
+| hold slack, worst corner                 | at least 0 with 0.04 / 0.06 ns | +0.040 ns (fast)    | +0.021 ns (fast)         | +0.038 ns (fast, 0.06 ns) | +0.043 ns (fast, 0.06 ns) | +0.032 ns (fast) | +0.012 ns (fast, 0.06 ns) | +0.041 ns (fast, 0.06 ns) |
+| transition on core nets, slow            | 1.2 / 0.9 ns              | 1.110 ns, 1 pin over 0.9 | 0.841 ns, no pin over 0.9 | 0.893 ns, no pin over 0.9 (0.9 ns limit) | 0.837 ns, no pin over 0.9 (0.9 ns limit) | 1.000 ns, 4 pins over 0.9 | 0.887 ns, no pin over 0.9 | 0.810 ns, no pin over 0.9 (0.9 ns limit) |
+| load on core nets and SRAM pins          | Liberty limits            | no miss                  | no miss                  | no miss                  | no miss | no miss | no miss | no miss |
+| clock pin transition, typical            | at most 150 ps            | 59 ps (no miss)          | 59 ps, tree frozen       | 73 ps (no miss)          | 68 ps (no miss) | 66 ps (no miss) | 66 ps, tree frozen | 65 ps (no miss) |
+| SRAM clock advance (own check)           | 0.75 to 1.25 ns slow      | 0.993 to 1.188 ns        | tree frozen              | 1.142 to 1.331 ns slow, 0.525 to 0.608 ns fast (window 0.95 to 1.40, 0.42 to 0.65) | 1.125 to 1.354 ns slow, 0.498 to 0.615 ns fast | 0.929 to 1.238 ns slow, 0.413 to 0.558 ns fast | tree frozen | 1.059 to 1.272 ns slow, 0.427 to 0.571 ns fast (per-macro windows) |
+| LVS, routing, antennas, IR drop, gate simulation | pass              | pass                     | pass                 | pass (IR drop 0.122%)    | pass (IR drop 0.078%) | pass (IR drop 0.076%) | pass (IR drop 0.076%) | pass (IR drop 0.129%) |
+| DRC (kit deck)                           | no marker                 | 0 markers                | 0 markers                  | 0 markers                | 0 markers | 0 markers | 0 markers | 0 markers |
+| instances touched by the ECO             | at most 4%                | n/a                      | 82 of 96,385 (0.09%)     | n/a                      | n/a | n/a | 115 of 96,695 (0.12%) | n/a |
+| hold buffers                             | at most 10% of cell area  | n/a                      | 1.85% (1 added by the ECO) | 2.60%                    | 2.21% | n/a | 1.88% (0 added by the ECO) | 2.42% |
+| outline, die                             | 1.6:1, 5,848,000 to 5,848,400 um2 (derivative: at most 4,970,000 um2) | 3,057.60 x 1,912.68 um | frozen | 2,815.68 x 1,761.48 um, 4,959,764 um2 | same die as record 25 | same die as release 1.0 | frozen | same die as release 1.0 |
+| standard cells                           | about 32,000              | 77,027 synthesized       | 57 added, 25 resized     | 77,027 synthesized (the base's netlist), 98,111 placed | 76,992 synthesized, 97,588 placed | 76,992 synthesized, 96,695 placed | 75 added, 40 resized | 77,002 synthesized, 98,070 placed |
+| sign-off, `make signoff` and `--release` | SIGNOFF PASS              | SIGNOFF PASS             | SIGNOFF PASS             | SIGNOFF PASS (`make signoff-compact`, `make release-compact`) | SIGNOFF PASS (second run, record 33); `--release` not run | SIGNOFF PASS (record 34); `--release` SIGNOFF PASS (record 35) | SIGNOFF PASS (record 34); `--release` SIGNOFF PASS (record 35) | SIGNOFF PASS (record 36); `--release` not run |
 
 The figures are from one `make signoff` on a clean checkout that ended at
 release commit 7ecba23 (record `runs/20_clean_signoff`): sign-off's
@@ -229,8 +247,19 @@ commit 8382fbe from an empty build folder: sign-off's figures and
 verdicts from one run on each database, the own checks, the ECO budget
 checks and the hand-off views of the same record. The base's core
 transition is the loop's slew count on sign-off's extraction (worst pin
-1.000 ns, under the base's 1.2 ns). The release runs (`make release`)
-have not run on them.
+1.000 ns, under the base's 1.2 ns). Their release runs (`make
+release`'s two commands) ended SIGNOFF PASS on the same databases, with
+the same sign-off inputs and figures (record `runs/35_release_runs`).
+
+The column "Grade, sample clear" is the 130 MHz speed grade
+(record `runs/36_fast_sample_clear`), built from an empty build folder
+with the flow files of the commit that adds that record: sign-off's figures and verdicts from one run at
+its own targets (7.692 ns, 0.06 ns of hold uncertainty, 0.9 ns on core
+nets), its own checks and its hand-off views. Its core transition is the
+loop's slew count on sign-off's extraction. Sign-off's mutant draw on
+the grade's RTL left four survivors (11, 13, 92 and 102), against six
+on the production RTL; `make sample-reset` fails on the grade's RTL with
+mutant 11's edit (record 36).
 
 ## State
 
