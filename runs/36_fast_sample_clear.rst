@@ -224,11 +224,59 @@ passed, its corrupted copies failing::
     handoff_model: slow_1p08V_125C setup WNS 0.214 ns, hold WNS 0.179 ns
     handoff_model: typ_1p20V_25C setup WNS 1.685 ns, hold WNS 0.097 ns
 
+Release run
+-----------
+
+``signoff run signoff/dill_det_fast.toml --release -j 6 --out
+build/release/dill_det_fast`` (``make release-fast``'s command) ran from
+09:27 to 09:52 on the same database, at the content of commit 58e3c2c,
+beside the derivative's flow. Its input digests equal those of the
+sign-off run above for all 36 inputs, and so do its figures, but for the
+RTL simulation's run time. At a release of over 10,000 cells sign-off
+leaves the kit's extra DRC rules out; the sign-off run above ran them.
+Verdict lines::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 17 s
+    PASS  structure    6 of 6 items passed, 45 s
+    PASS  placement    3 of 3 items passed, 85 s
+    PASS  crossings    7 of 7 items passed, 116 s
+    PASS  antenna      1 of 1 items passed, 128 s
+    PASS  equiv        6 of 6 items passed, 129 s
+    PASS  grid         7 of 7 items passed, 162 s
+    PASS  bench        16 of 16 items passed, 180 s
+    PASS  coverage     3 of 3 items passed, 194 s
+    PASS  electrical   19 of 19 items passed, 259 s
+    PASS  parasitics   3 of 3 items passed, 263 s
+    PASS  slack        36 of 36 items passed, 266 s
+    PASS  corners      12 of 12 items passed, 267 s
+    PASS  exceptions   3 of 3 items passed, 472 s
+    PASS  constrained  19 of 19 items passed, 474 s
+    PASS  clocks       16 of 16 items passed, 475 s
+    PASS  sdc          23 of 23 items passed, 489 s
+    PASS  macros       15 of 15 items passed, 510 s
+    PASS  routing      6 of 6 items passed, 621 s
+    PASS  drc          3 of 3 items passed, 973 s
+    PASS  power        4 of 4 items passed, 1045 s
+    PASS  lvs          12 of 12 items passed, 1142 s
+    PASS  ir           2 of 2 items passed, 1210 s
+    PASS  gatesim      24 of 24 items passed, 1314 s
+    PASS  mutants      2 of 2 items passed, 1391 s
+    PASS  rtl          7 of 7 items passed, 1498 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dill_det_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 What is open
 ------------
 
-The grade is signed off with its own checks and hand-off views, and the
-``fast_signoff`` row leaves ``signoff/pending``. The register spread of
-0.762 ns at slow stays listed as ``fast_clock_tree``. The ``--release``
-run of the grade's configuration, and a build of the grade from a clean
-checkout, were not run.
+The grade is signed off with its own checks, hand-off views and release
+run, and the ``fast_signoff`` row leaves ``signoff/pending``. The
+register spread of 0.762 ns at slow stays listed as ``fast_clock_tree``.
+A build of the grade from a clean checkout was not run; this record's
+build started from an empty grade folder in the project's checkout.

@@ -76,8 +76,8 @@ lists what stays open:
   failed the crossing check. Its own checks (SRAM advance 1.059 to
   1.272 ns at slow and 0.427 to 0.571 ns at fast, scan shift, four-state
   reset, floorplan, hold share) and its hand-off views passed, each with
-  its failing run. Its `--release` run and a build from a clean checkout
-  have not run.
+  its failing run. Its `--release` run on the same database ended
+  SIGNOFF PASS; a build from a clean checkout has not run.
 
 ![routed dill_det base with the synchronous sample clear, record 34](runs/route_base_ports.png)
 
@@ -146,8 +146,8 @@ Release 1.2 is to add the 130 MHz speed grade `dill_det_fast`: the same
 detector with its core clock at 7.692 ns, so that nine passes carry the
 full 40 Mb/s, in the production revision's die with the same pins, built
 to the production targets in its own flow (specification, section 9).
-Its layout with the synchronous sample clear is signed off (record 36);
-its release run has not run, and `signoff/pending` lists what is open.
+Its layout with the synchronous sample clear is signed off, and its
+release run passed (record 36); `signoff/pending` lists what is open.
 
 - The grade's RTL is the production RTL except the sample FIFO, which
   crosses its read pointer one core cycle later, since the testbench's
@@ -168,9 +168,9 @@ its release run has not run, and `signoff/pending` lists what is open.
   (record 28).
 - The grade with the clear, built from synthesis in the base's current
   tree stage with the base's port register leaf and SRAM pin bounds,
-  ended SIGNOFF PASS with setup +0.213 ns and hold +0.041 ns, and its
-  own checks and hand-off views passed (record 36, section "Sample reset
-  fix" above).
+  ended SIGNOFF PASS with setup +0.213 ns and hold +0.041 ns, its own
+  checks and hand-off views passed, and its `--release` run ended
+  SIGNOFF PASS (record 36, section "Sample reset fix" above).
 - The grade keeps release 1.0's tree settings, with 0.762 ns of register
   spread at slow on sign-off's extraction (record 36; 0.829 ns on trial
   1). A balanced tree was tried and not used (record 28).
@@ -205,7 +205,7 @@ at the slow, typical and fast corners, on sign-off's extraction.
 | hold buffers                             | at most 10% of cell area  | n/a                      | 1.85% (1 added by the ECO) | 2.60%                    | 2.21% | n/a | 1.88% (0 added by the ECO) | 2.42% |
 | outline, die                             | 1.6:1, 5,848,000 to 5,848,400 um2 (derivative: at most 4,970,000 um2) | 3,057.60 x 1,912.68 um | frozen | 2,815.68 x 1,761.48 um, 4,959,764 um2 | same die as record 25 | same die as release 1.0 | frozen | same die as release 1.0 |
 | standard cells                           | about 32,000              | 77,027 synthesized       | 57 added, 25 resized     | 77,027 synthesized (the base's netlist), 98,111 placed | 76,992 synthesized, 97,588 placed | 76,992 synthesized, 96,695 placed | 75 added, 40 resized | 77,002 synthesized, 98,070 placed |
-| sign-off, `make signoff` and `--release` | SIGNOFF PASS              | SIGNOFF PASS             | SIGNOFF PASS             | SIGNOFF PASS (`make signoff-compact`, `make release-compact`) | SIGNOFF PASS (second run, record 33); `--release` not run | SIGNOFF PASS (record 34); `--release` SIGNOFF PASS (record 35) | SIGNOFF PASS (record 34); `--release` SIGNOFF PASS (record 35) | SIGNOFF PASS (record 36); `--release` not run |
+| sign-off, `make signoff` and `--release` | SIGNOFF PASS              | SIGNOFF PASS             | SIGNOFF PASS             | SIGNOFF PASS (`make signoff-compact`, `make release-compact`) | SIGNOFF PASS (second run, record 33); `--release` not run | SIGNOFF PASS (record 34); `--release` SIGNOFF PASS (record 35) | SIGNOFF PASS (record 34); `--release` SIGNOFF PASS (record 35) | SIGNOFF PASS (record 36); `--release` SIGNOFF PASS (record 36) |
 
 The figures are from one `make signoff` on a clean checkout that ended at
 release commit 7ecba23 (record `runs/20_clean_signoff`): sign-off's
