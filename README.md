@@ -83,12 +83,14 @@ lists what stays open:
 
 ![routed dill_det_compact with the synchronous sample clear, record 33](runs/route_compact_gated_lag.png)
 
+![routed dill_det_fast with the synchronous sample clear, record 36](runs/route_fast.png)
+
 The ECO revision needs no script or patch of release 1.0's ECO that the
 new base no longer takes: its rounds (`flow/dill_det/eco.tcl`) are repair
 steps on whatever database they are given, and ran again on the new base.
 
 The signed-off layouts with the fix are those of records 34 (base and
-ECO) and 33 (derivative). Release 1.0's and 1.1's layouts below carry the
+ECO), 33 (derivative) and 36 (speed grade). Release 1.0's and 1.1's layouts below carry the
 defect. Under "Targets and results" the columns headed "sample clear"
 are the layouts with the fix, and the others those of releases 1.0 and
 1.1; the figures under "State", "Worst paths" and "Floorplan" are of
@@ -140,7 +142,7 @@ extra DRC rules out, which the normal run above ran (record 25). Release
 
 ![routed dill_det_compact, record 25](runs/route_compact.png)
 
-## Release 1.2 (in progress, not signed off)
+## Release 1.2 (in progress: the grade is signed off, not yet built from a clean checkout)
 
 Release 1.2 is to add the 130 MHz speed grade `dill_det_fast`: the same
 detector with its core clock at 7.692 ns, so that nine passes carry the
