@@ -35,7 +35,8 @@ register and tighter SRAM pin bounds, and signs both off; its row gives
 the base's sign-off run. Record 35 is the release runs of record 34's
 two databases; its row gives the base's. Record 36 builds the 130 MHz
 grade with the synchronous sample clear and signs it off; its row gives
-its sign-off run.
+its sign-off run. Record 37 rebuilds the derivative with the current flow
+(record 33's database, bit for bit) and gives its release run.
 
 =========================== =========== ========= ========= ========= ========== ===== =============
 Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   area (um2)
@@ -76,6 +77,7 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 `34_port_leaf_sram_pins`_   sign-off    +0.191    0         +0.032    0          0     1,564,693
 `35_release_runs`_          release     +0.191    0         +0.032    0          0     1,564,693
 `36_fast_sample_clear`_     sign-off    +0.213    0         +0.041    0          0     1,579,774
+`37_compact_rebuilt`_       release     +0.706    0         +0.043    0          0     1,570,155
 =========================== =========== ========= ========= ========= ========== ===== =============
 
 .. _01_first_place: 01_first_place.rst
@@ -114,3 +116,4 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 .. _34_port_leaf_sram_pins: 34_port_leaf_sram_pins.rst
 .. _35_release_runs: 35_release_runs.rst
 .. _36_fast_sample_clear: 36_fast_sample_clear.rst
+.. _37_compact_rebuilt: 37_compact_rebuilt.rst

@@ -63,9 +63,9 @@ lists what stays open:
   content of the tree, global route and repair scripts that it shares
   with the base; their new steps run only where a block's settings
   folder has `global_route.tcl` or `sram_pins.tcl`, which the
-  derivative's has not. Its tree stage, run again at that commit, wrote
-  record 33's database (same MD5, record 34); its later stages were not
-  run again.
+  derivative's has not. Built again from an empty folder with the
+  current flow, every stage came out with record 33's database, bit for
+  bit, and its `--release` run on it ended SIGNOFF PASS (record 37).
 - Speed grade (record 36): built from synthesis with the fix and the
   base's port register leaf and SRAM pin bounds. Its sign-off run ended
   SIGNOFF PASS at 7.692 ns: setup +0.213 ns, hold +0.041 ns at 0.06 ns,
@@ -207,7 +207,7 @@ at the slow, typical and fast corners, on sign-off's extraction.
 | hold buffers                             | at most 10% of cell area  | n/a                      | 1.85% (1 added by the ECO) | 2.60%                    | 2.21% | n/a | 1.88% (0 added by the ECO) | 2.42% |
 | outline, die                             | 1.6:1, 5,848,000 to 5,848,400 um2 (derivative: at most 4,970,000 um2) | 3,057.60 x 1,912.68 um | frozen | 2,815.68 x 1,761.48 um, 4,959,764 um2 | same die as record 25 | same die as release 1.0 | frozen | same die as release 1.0 |
 | standard cells                           | about 32,000              | 77,027 synthesized       | 57 added, 25 resized     | 77,027 synthesized (the base's netlist), 98,111 placed | 76,992 synthesized, 97,588 placed | 76,992 synthesized, 96,695 placed | 75 added, 40 resized | 77,002 synthesized, 98,070 placed |
-| sign-off, `make signoff` and `--release` | SIGNOFF PASS              | SIGNOFF PASS             | SIGNOFF PASS             | SIGNOFF PASS (`make signoff-compact`, `make release-compact`) | SIGNOFF PASS (second run, record 33); `--release` not run | SIGNOFF PASS (record 34); `--release` SIGNOFF PASS (record 35) | SIGNOFF PASS (record 34); `--release` SIGNOFF PASS (record 35) | SIGNOFF PASS (record 36); `--release` SIGNOFF PASS (record 36) |
+| sign-off, `make signoff` and `--release` | SIGNOFF PASS              | SIGNOFF PASS             | SIGNOFF PASS             | SIGNOFF PASS (`make signoff-compact`, `make release-compact`) | SIGNOFF PASS (second run, record 33); `--release` SIGNOFF PASS (record 37) | SIGNOFF PASS (record 34); `--release` SIGNOFF PASS (record 35) | SIGNOFF PASS (record 34); `--release` SIGNOFF PASS (record 35) | SIGNOFF PASS (record 36); `--release` SIGNOFF PASS (record 36) |
 
 The figures are from one `make signoff` on a clean checkout that ended at
 release commit 7ecba23 (record `runs/20_clean_signoff`): sign-off's
@@ -240,8 +240,10 @@ PASS; the tree stage ran again after commit d223edd and wrote the same
 database, and every stage of the derivative is up to date at that commit.
 Its own checks and hand-off views are from the same record. Its mutant
 figure is one lower than release 1.1's in each draw: mutants 11 and 92,
-in the sample clear, survive (record 30). The release run (`make
-release-compact`) has not run on it.
+in the sample clear, survive (record 30). A build from an empty folder
+with the flow of commit 58e3c2c wrote the same database, bit for bit,
+and `make release-compact`'s command ended SIGNOFF PASS on it (record
+`runs/37_compact_rebuilt`).
 
 The two columns of record 34 (`runs/34_port_leaf_sram_pins`) are the
 base and the ECO revision with the synchronous sample clear, built at
