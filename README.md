@@ -257,13 +257,14 @@ the same sign-off inputs and figures (record `runs/35_release_runs`).
 
 The column "Grade, sample clear" is the 130 MHz speed grade
 (record `runs/36_fast_sample_clear`), built from an empty build folder
-with the flow files of the commit that adds that record: sign-off's figures and verdicts from one run at
-its own targets (7.692 ns, 0.06 ns of hold uncertainty, 0.9 ns on core
+with the flow files of commit 58e3c2c: sign-off's figures and verdicts
+from one run at its own targets (7.692 ns, 0.06 ns of hold uncertainty, 0.9 ns on core
 nets), its own checks and its hand-off views. Its core transition is the
 loop's slew count on sign-off's extraction. Sign-off's mutant draw on
 the grade's RTL left four survivors (11, 13, 92 and 102), against six
-on the production RTL; `make sample-reset` fails on the grade's RTL with
-mutant 11's edit (record 36).
+on the production RTL; `tests/sample_reset/run.sh`, the script of `make
+sample-reset`, fails on a copy of the grade's RTL with mutant 11's edit,
+run by hand and not a make target (record 36).
 
 ## State
 
